@@ -62,6 +62,8 @@ final-checks: $(BUILD_DIR)/flow/final.odb
 	ODB=$(abspath $(BUILD_DIR))/flow/final.odb SYNTH_REPORT=$(abspath $(BUILD_DIR))/flow/reports/synth_cells.txt \
 	    FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD_DIR))/flow \
 	    openroad -no_init -exit flow/scripts/check_floorplan.tcl || status=1; \
+	python3 flow/scripts/check_routing.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(BUILD_DIR)/flow/final.def || status=1; \
 	ODB=$(abspath $(BUILD_DIR))/flow/final.odb FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD_DIR))/flow \
 	    openroad -no_init -exit flow/scripts/capture_distance.tcl || status=1; \
 	SCAN_CHAINS=$(BUILD_DIR)/flow/scan_chains.tsv ODB=$(BUILD_DIR)/flow/final.odb \

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         set width([lindex [split [$inst getName] .] 1]) [expr {[$master getWidth] / double($dbu)}]
     }
-    if {[$master isBlock] || [$master isCore]} {
+    if {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")} {
         set placed_area [expr {$placed_area + $area}]
     }
 }
@@ -242,18 +242,8 @@ check [expr {[llength $macro_boxes] == 6}] "six macros"
 # ROUTING LAYERS
 set top_level [$block getMaxRoutingLayer]
 check [expr {$top_level >= 1 && $top_level <= 5}] "signal routing ends at Metal$top_level"
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] != "SIGNAL" || [$net getWire] == "NULL"} {
-        continue
-    }
-    foreach shape [[$net getWire] getShapes] {
-        if {[string match "TopMetal*" [[$shape getTechLayer] getName]]} {
-            incr high_wires
-        }
-    }
-}
-check [expr {$high_wires == 0}] "no signal wire above Metal5"
+# The wires themselves are read from the routed DEF by check_routing.py: this database API gives
+# Tcl no iterator over a net's wire shapes.
 
 # POWER GRID
 # TopMetal2 lines wider than 5 um keep 5 um from any line that runs beside them for over 50 um.

@@ -33,6 +33,69 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clust
     -sink_clustering_max_diameter 50 -distance_between_buffers 300 -apply_ndr none \
     -repair_clock_nets
 
+# CLOCK FANOUT
+# The tree builder leaves a gated net of 16 flops on one buffer, and the kit's fanout limit of 8
+# holds on clock nets too. Each clock buffer or gate that drives more than 8 pins gets its loads
+# split, in order along the wider side of their spread, among new buffers of at most 8 pins each.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match "clkbuf_*" [$inst getName]] && ![string match "sg13g2_slgcp*" $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [$load getAvgXY] found x y
+                    lappend loads [list [$load getInst] [$load getMTerm] $x $y]
+                }
+            }
+            set count [llength $loads]
+            if {$count <= $limit} {
+                continue
+            }
+            set xs [lmap load $loads {lindex $load 2}]
+            set ys [lmap load $loads {lindex $load 3}]
+            set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+            set loads [lsort -integer -index $index $loads]
+            set groups [expr {($count + $limit - 1) / $limit}]
+            if {$groups > $limit} {
+                error "clock net [$net getName] has $count loads, too many for one level of split"
+            }
+            set size [expr {($count + $groups - 1) / $groups}]
+            for {set group 0} {$group < $groups} {incr group} {
+                set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+                set pins {}
+                set sx 0.0
+                set sy 0.0
+                foreach member $members {
+                    lassign $member load_inst load_mterm x y
+                    lappend pins [get_pins [$load_inst getName]/[$load_mterm getName]]
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                set dbu [$block getDbUnitsPerMicron]
+                set n [llength $members]
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                    -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+                    -buffer_name clkbuf_split_${split}_$group -net_name clknet_split_${split}_$group
+            }
+            puts [format "clock fanout: %s drove %d pins, now %d buffers" [$inst getName] $count $groups]
+            incr split
+        }
+    }
+    return $split
+}
+split_clock_fanout 8
+
 # MACRO BRANCH
 # The tree builder accepts no second call in one session, so the branch is built by hand: from a
 # root buffer below the clk pad, one chain of repeaters to each macro, and a leaf buffer beside

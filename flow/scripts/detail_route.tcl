@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-set_thread_count 4
+set_thread_count 8
 read_db $::env(BUILD_DIR)/5_1_grt.odb
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
 set reports $::env(BUILD_DIR)/reports

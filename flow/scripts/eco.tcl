@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-set_thread_count 4
+set_thread_count 8
 set build $::env(BUILD_DIR)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -33,7 +33,12 @@ if {$mode eq "func"} {
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "routed, %s: setup %.3f ns, hold %.3f ns" $mode $setup_slack $hold_slack]
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+# Slew, capacitance and fanout on the extracted wires, as sign-off reads them.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+puts "routed, $mode: $electrical slew, capacitance or fanout violations"
+
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
     puts "ECO: nothing to repair"
     write_db $build/$to.odb
     file copy -force $build/${from}_slow.spef $build/${to}_slow.spef
@@ -80,6 +85,12 @@ remove_fillers
 set before [snapshot]
 pin_access
 global_route -start_incremental
+
+# Electrical repair first, with a margin for the next extraction. Its buffers get new nets,
+# which the snapshot below finds and the incremental route takes.
+if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Setup is repaired by sizing and pin swaps only. Buffering moves build their trees from the
 # global routes, which a session on a routed database does not hold complete (RSZ-0074).

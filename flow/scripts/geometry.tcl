@@ -16,8 +16,13 @@ set row_height  3.78
 # Macros stand one band in from the core edges. The band carries the pad nets and the port registers.
 set macro_band 60.0
 set macro_halo 40.0
-set keepout_side [expr {$core_side / 5.0}]
 set keepout_gap 20.0   ;# between u_rate_ram and the keep-out
+# The row ends keep clear of each macro's drawn edge, which lies 0.225 um outside its LEF outline.
+# Rails that ran to the outline broke Metal1 spacing against the SRAM's own Metal1, and cells that
+# abutted its pin edge broke the NWell and pSD spacing to the SRAM's devices. One row (cut at 3 um)
+# is left free above or below a macro, and 1 um beside it, where the halo keeps cells away anyway.
+set macro_row_gap_x 1.0
+set macro_row_gap_y 3.0
 
 proc snap_down {value pitch} {
     return [expr {floor($value / $pitch + 1e-6) * $pitch}]
@@ -26,6 +31,10 @@ proc snap_down {value pitch} {
 proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
+
+# The keep-out is a fifth of the core side, rounded up to whole sites so that the Metal1 rails it
+# cuts end on the 5 nm manufacturing grid (405.216 um would leave them off it).
+set keepout_side [snap_up [expr {$core_side / 5.0}] $site_width]
 
 proc macro_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]

@@ -24,8 +24,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # REPAIR ON ROUTED ESTIMATES
 # The long nets to the macros at the core's corners show their real load only now, so design and
 # timing are repaired with global-route parasitics, and the cells that moved are routed again.
+# Margins of 20% on slew and capacitance leave room for the extracted wires, which came out
+# heavier than the global-route estimate on the first routed layout.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

@@ -26,8 +26,10 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
 # The SRAM supplies (VDD!, VDDARRAY!, VSS!) are upright Metal4 stripes. Metal5 straps cross them
-# at a 24 um pitch, so a VDD strap also lands on the short VDD! stripes at the pin edge.
-define_pdn_grid -name sram_grid -macro -grid_over_boundary -halo 0 \
+# at a 24 um pitch, so a VDD strap also lands on the short VDD! stripes at the pin edge. The straps
+# stay inside the macro outline: where they ran over its edge, their TopVia1 cuts overlapped the
+# core grid's stacked vias on the rails beside the macro.
+define_pdn_grid -name sram_grid -macro -halo 0 \
     -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 24.0 -offset 6.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

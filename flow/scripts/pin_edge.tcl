@@ -53,7 +53,9 @@ foreach {name x y facing} [macro_plan] {
     set macro [$block findInst $name]
     set box [$macro getBBox]
     set flops [lsort -integer -index 1 [edge_flops $macro]]
-    set row_count [expr {int($macro_halo * $dbu / $row_step) - 1}]
+    # The rows within the gap left by cut_rows are skipped.
+    set first_row [expr {int(ceil($macro_row_gap_y * $dbu / double($row_step)))}]
+    set row_count [expr {int($macro_halo * $dbu / $row_step) - 1 - $first_row}]
     for {set row 0} {$row < $row_count} {incr row} {
         set next_free($row) [$box xMin]
     }
@@ -74,9 +76,9 @@ foreach {name x y facing} [macro_plan] {
         set next_free($best_row) [expr {$best_x + $width}]
         set core_y [[$block getCoreArea] yMin]
         if {$facing == "down"} {
-            set row_index [expr {([$box yMin] - $core_y) / $row_step - 1 - $best_row}]
+            set row_index [expr {([$box yMin] - $core_y) / $row_step - 1 - $first_row - $best_row}]
         } else {
-            set row_index [expr {([$box yMax] - $core_y + $row_step - 1) / $row_step + $best_row}]
+            set row_index [expr {([$box yMax] - $core_y + $row_step - 1) / $row_step + $first_row + $best_row}]
         }
         set row_y [expr {$core_y + $row_index * $row_step}]
         set orient [expr {$row_index % 2 ? "MX" : "R0"}]
