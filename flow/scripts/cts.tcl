@@ -295,9 +295,11 @@ dict for {name leaf} $leaf_buffers {
 }
 
 # TIMING AFTER THE TREE
-# Port budgets count from the mean clock arrival, which exists only now.
+# The SDC is read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# The SDC creates ideal clocks; after the tree they are timed as built.
+set_propagated_clock [all_clocks]
 # The chain heads take board timing that functional repair must not chase, while every shift
 # path still needs its hold margin, so scan data is released for setup only.
 set_false_path -setup -to [get_pins */SCD]

@@ -23,6 +23,8 @@ read_spef -corner fast $build/${from}_fast.spef
 # muxes join.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+# The SDC creates ideal clocks; after the tree they are timed as built.
+set_propagated_clock [all_clocks]
 if {$mode eq "func"} {
     # Scan data is released for setup only, as at the clock tree stage.
     set_false_path -setup -to [get_pins */SCD]

@@ -31,6 +31,8 @@ read_spef -corner slow $build/final_slow.spef
 read_spef -corner fast $build/final_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+# The SDC creates ideal clocks; after the tree they are timed as built.
+set_propagated_clock [all_clocks]
 
 # Worst slack, total negative slack and failing endpoints, in ns.
 proc slack_summary {scene side} {

@@ -3,6 +3,8 @@ set_thread_count 4
 read_db $::env(BUILD_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# The SDC creates ideal clocks; after the tree they are timed as built.
+set_propagated_clock [all_clocks]
 set_false_path -setup -to [get_pins */SCD]
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}

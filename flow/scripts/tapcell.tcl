@@ -7,4 +7,44 @@ read_db $::env(BUILD_DIR)/2_2_macros.odb
 source $::env(FLOW_DIR)/scripts/geometry.tcl
 cut_rows -halo_width_x $macro_row_gap_x -halo_width_y $macro_row_gap_y
 
+# Row pieces that lie wholly under hard placement blockages (the channels between the north
+# macros, beside the keep-out and between the south macros) can hold only fill. They are removed,
+# so no rail runs there: a core TopMetal1 strap that straddles a macro edge there would otherwise
+# take stacked vias from those rails right beside the macro grid's own TopVia1 cuts (TV1.a, TV1.b).
+set block [ord::get_db_block]
+set hard {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc covered {x0 y0 x1 y1} {
+    set spans {}
+    foreach box $::hard {
+        lassign $box bx0 by0 bx1 by1
+        if {$by0 <= $y0 && $by1 >= $y1 && $bx1 > $x0 && $bx0 < $x1} {
+            lappend spans [list $bx0 $bx1]
+        }
+    }
+    set reach $x0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span sx0 sx1
+        if {$sx0 > $reach} {
+            return 0
+        }
+        set reach [expr {max($reach, $sx1)}]
+    }
+    return [expr {$reach >= $x1}]
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[covered [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "rows removed under hard blockages: $removed"
+
 write_db $::env(BUILD_DIR)/2_3_tapcell.odb
