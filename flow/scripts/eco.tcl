@@ -41,7 +41,7 @@ puts [format "routed, %s: setup %.3f ns, hold %.3f ns" $mode $setup_slack $hold_
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "routed, $mode: $electrical slew or capacitance violations"
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0 && ![info exists ::env(ECO_SETUP_MARGIN)]} {
     puts "ECO: nothing to repair"
     write_db $build/$to.odb
     file copy -force $build/${from}_slow.spef $build/${to}_slow.spef
@@ -92,15 +92,21 @@ global_route -start_incremental
 # Electrical repair first, with a margin for the next extraction. Its buffers get new nets,
 # which the snapshot below finds and the incremental route takes.
 if {$electrical > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
 }
 
 # Setup is repaired by sizing and pin swaps only. Buffering moves build their trees from the
 # global routes, which a session on a routed database does not hold complete (RSZ-0074).
-if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+# ECO_SETUP_MARGIN (ns) sets how far past zero the round aims; the last round aims furthest.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+if {$mode eq "func" && $setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
 }
 repair_timing -hold -hold_margin 0.05
+
+# Hold buffers load the nets that they join, which put two pins over 300 fF at sign-off in the
+# run before. The electrical repair runs once more on what the timing repair left.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 set after [snapshot]
 

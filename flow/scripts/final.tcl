@@ -10,7 +10,7 @@ file mkdir $reports
 # database and the DEF are written first. The other modes read the views back.
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 if {$mode eq "func"} {
-    read_db $build/5_5_eco_shift.odb
+    read_db $build/5_6_eco_final.odb
     write_db $build/final.odb
     write_def $build/final.def
     write_verilog -remove_cells $fillers $build/final.v
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
 # The router's own markers, from the last detailed route that ran.
 set drc_count 0
 set drc_file $reports/5_2_route_drc.rpt
-foreach round {5_4_eco 5_5_eco_shift} {
+foreach round {5_4_eco 5_5_eco_shift 5_6_eco_final} {
     if {[file exists $reports/${round}_drc.rpt] && [file mtime $reports/${round}_drc.rpt] > [file mtime $drc_file]} {
         set drc_file $reports/${round}_drc.rpt
     }
