@@ -52,3 +52,21 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (router)
      - 28,656 placed, 47.9%
      - 4f8a48d and the SDC of this landing
+   * - 05 rows clear of the macros
+     - GDS, sign-off in groups
+     - -0.360 (signoff); the flow timed ideal clocks
+     - -0.956
+     - -0.416 (signoff, shift slow)
+     - 0
+     - 40 (signoff drc: NW.b1, TV1.a, TV1.b); lvs pass
+     - 28,721 placed, 47.9%
+     - a76b3c2
+   * - 06 propagated clocks
+     - GDS, sign-off timing and decks
+     - -0.098 (signoff, 2 endpoints)
+     - -0.122
+     - +0.036 (signoff, all modes)
+     - 0
+     - 1 (signoff drc: NW.b1); lvs pass
+     - 28,503 placed, 47.8%
+     - 2fbe19c

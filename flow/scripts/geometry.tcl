@@ -20,9 +20,9 @@ set keepout_gap 20.0   ;# between u_rate_ram and the keep-out
 # The row ends keep clear of each macro's drawn edge, which lies 0.225 um outside its LEF outline.
 # Rails that ran to the outline broke Metal1 spacing against the SRAM's own Metal1, and cells that
 # abutted its pin edge broke the NWell and pSD spacing to the SRAM's devices. One row (cut at 3 um)
-# is left free above or below a macro, and 2 um beside it, so that fill cells keep the 1.8 um of
+# is left free above or below a macro, and 2.5 um beside it, so that fill cells keep the 1.8 um of
 # PWell (NW.b1) to the SRAM's NWell at its corners.
-set macro_row_gap_x 2.0
+set macro_row_gap_x 2.5
 set macro_row_gap_y 3.0
 
 proc snap_down {value pitch} {
