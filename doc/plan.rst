@@ -405,14 +405,17 @@ The script reads the pin edge from each master and fails if a macro has pins on 
   The path runs from the pipeline's last stage to the input registers at the pin edge, a full cycle.
 - Each macro has a halo of 40 um, a hard placement blockage for the placer.
   A script places the capture flops and BIST stage flops in the rows of the halo, each as close to its pin as the row allows, and fixes them.
-  A capture flop is then at most 40 um from its DOUT pin, against the 75 um limit.
+  A capture flop is then at most 40 um from its DOUT pin, against the 75 um limit (23.0 um at worst on the final layout).
   The hold delay cells of the macro inputs go in the same rows.
+- Rows stop short of each macro: one row is left out above and below it and 2.5 um beside it, so that rails and cells keep clear of the SRAM's drawn NWell, which reaches 0.225 um outside its LEF outline, and fill cells keep the 1.8 um of PWell to it (NW.b1).
+  Row pieces wholly under the hard halos (the channels between the north macros and between the south macros, and the strip beside the keep-out) are removed: they could hold only fill, and their rails took stacked vias right beside the macro grid's TopVia1 cuts where a core strap straddles a macro edge.
+  The pin-edge rows start one row away from the macro.
 - After the halos and the keep-out, about 2.1 mm² is left for 0.65 to 0.75 mm² of cells.
 
 Keep-out
 ~~~~~~~~
 
-The northeast corner of the core holds a square of a fifth of the core side (405.2 um at 2,026.08 um) for the process monitor.
+The northeast corner of the core holds a square of a fifth of the core side for the process monitor: 405.216 um at 2,026.08 um, rounded up to whole sites (405.6 um) so that the rails that it cuts end on the 5 nm manufacturing grid.
 It carries a placement blockage and a routing blockage on Metal1 to Metal5, and the power grid on TopMetal1 and TopMetal2 passes over it.
 ``u_rate_ram`` ends 20 um short of it.
 
