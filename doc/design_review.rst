@@ -73,7 +73,7 @@ Findings
      - moderate
      - Init sweep after ``rst_n``, a core soft reset and MBIST, with credits withheld until it ends. MBIST runs only under the core soft reset, MEN forced low, idle cycles around BIST_EN.
      - ``+test=mbist`` (through SPI, result per macro), ``+test=resets`` from a random start
-     - closed (gatesim on both netlists from random and all-ones starts, run 04)
+     - closed (gatesim on both netlists from random and all-ones starts, runs 04 and 07)
    * - R10
      - A BRM popped one cycle after the rate pipeline's phase waits three cycles and reaches its spacing write at cycle 15 of a 14-cycle bound.
      - moderate
@@ -103,7 +103,7 @@ Findings
      - moderate
      - Macros stand about 60 um in from the core edges, and the band carries the pad nets and the port registers.
      - CI floorplan check, board-timing run at the slow and fast corners into 10 pF
-     - closed: floorplan check passes, and board timing passes slack and sdc in func and mbist at slow and fast (run 04)
+     - closed: floorplan check passes, and board timing passes slack and sdc in func and mbist at slow and fast (runs 04 and 07)
 
 Further cases
 -------------
@@ -156,4 +156,4 @@ Their fixes are also in the plan and the interface document.
      - moderate
      - The shift-mode constraints leave ``scan_en`` free.
      - shift-mode SDC, sign-off timing run in shift mode
-     - open: shift mode is timed with scan_en free; setup passes and hold misses by 0.326 ns on 30 tester inputs (run 04)
+     - closed: shift mode is timed with scan_en free; setup +0.502 ns and hold +0.034 ns at slow in the sign-off run of run 07

@@ -70,3 +70,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 1 (signoff drc: NW.b1); lvs pass
      - 28,503 placed, 47.8%
      - 2fbe19c
+   * - 07 sign-off met
+     - GDS, whole sign-off with --record
+     - +0.034 (signoff, all modes)
+     - 0
+     - +0.034 (signoff, shift slow); +0.049 fast
+     - 0
+     - 0 (signoff drc); lvs pass
+     - 28,460 placed, 47.8%
+     - d5f97a4
