@@ -50,6 +50,12 @@ Own checks on the final layout (``make final-checks``)
    four-state: PASS        (no control output unknown in 757 samples)
    MBIST: PASS on all six macros (bench, RTL)
 
+The whole command
+-----------------
+
+``signoff run signoff/katydidon.toml -j 12 --record`` then ran every check on the same layout in 19 minutes and ended ``SIGNOFF OPEN``: 28 checks pass, ``routing`` is open on its 'tool:' row, and frozen, rebuilt, levels, faults and record have nothing to judge (the last wrote ``runs/signoff.csv``).
+Its verdict lines are in ``runs/07_reports/signoff_run.txt``.
+
 What remains
 ------------
 

@@ -8,7 +8,7 @@ The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macro
 ![routed layout](runs/layout_small.png)
 
 The chip is **not signed off**: `signoff run signoff/katydidon.toml` ends SIGNOFF OPEN, with one open item, `routing:top_layer`, a 'tool:' row (below).
-Every other check passes on the layout of commit d5f97a4 (RTL frozen at dee9788), in the run recorded in `runs/07_signoff_closed.rst`; the figures below come from that run, and each row names its source.
+Every other check passes on the layout of commit d5f97a4 (RTL frozen at dee9788): 28 checks pass and 5 have nothing to judge, in the whole run recorded in `runs/07_signoff_closed.rst` (verdict lines in `runs/07_reports/signoff_run.txt`, figures in `runs/signoff.csv`); the figures below come from that run, and each row names its source.
 
 ## Targets and results
 
