@@ -24,6 +24,7 @@ Sign-off groups
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 948 s   (main and density rules; extra rules off, as at a release)
+   PASS  drc          3 of 3 items passed, 1712 s  (with the extra rules, run afterwards)
    PASS  lvs          27 of 27 items passed, 1003 s
    PASS  slack        setup +0.034184 ns (func, slow), hold +0.034152 ns (shift, slow), every mode and corner
    PASS  electrical, clocks, corners, parasitics, sdc, constrained, exceptions
@@ -55,6 +56,13 @@ The whole command
 
 ``signoff run signoff/katydidon.toml -j 12 --record`` then ran every check on the same layout in 19 minutes and ended ``SIGNOFF OPEN``: 28 checks pass, ``routing`` is open on its 'tool:' row, and frozen, rebuilt, levels, faults and record have nothing to judge (the last wrote ``runs/signoff.csv``).
 Its verdict lines are in ``runs/07_reports/signoff_run.txt``.
+
+The extra rule set
+------------------
+
+The whole run left out the kit's extra DRC rules (``decks.extra_rules = false`` then).
+``signoff run --only drc`` with a copy of the configuration that set it to true then ran on the same GDS and passed, with no marker, in 1,712 s; the configuration now runs the extra set.
+On run 04's layout, an extra-set run stopped before its end had marked NW.c, NW.d, NW.e, NW.f and 2 LU.a at the macro pin edges.
 
 What remains
 ------------
