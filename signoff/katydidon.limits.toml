@@ -66,3 +66,7 @@ load_ff = 10000
 [[goal]]
 figure = "bench_cycles_per_1000_decisions"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 7122000
