@@ -47,4 +47,16 @@ foreach row [$block getRows] {
 }
 puts "rows removed under hard blockages: $removed"
 
+# A row piece shorter than the TopMetal1 strap pitch can miss every strap, which leaves its rails
+# unconnected (PSM-0069 on a 55 um piece between two centre row macros), so it is removed too.
+set strap_pitch [expr {round(75.6 * [$block getDbUnitsPerMicron])}]
+set short 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < $strap_pitch} {
+        odb::dbRow_destroy $row
+        incr short
+    }
+}
+puts "rows removed as shorter than the strap pitch: $short"
+
 write_db $::env(BUILD_DIR)/2_3_tapcell.odb
