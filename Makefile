@@ -59,7 +59,7 @@ signoff: $(BUILD_DIR)/flow/final.gds
 # PROJECT CHECKS ON THE FINAL LAYOUT
 final-checks: $(BUILD_DIR)/flow/final.odb
 	status=0; \
-	ODB=$(abspath $(BUILD_DIR))/flow/final.odb SYNTH_REPORT=$(abspath $(BUILD_DIR))/flow/reports/synth_cells.txt \
+	ODB=$(abspath $(BUILD_DIR))/flow/final.odb MIN_UTILIZATION=0.52 \
 	    FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD_DIR))/flow \
 	    openroad -no_init -exit flow/scripts/check_floorplan.tcl || status=1; \
 	python3 flow/scripts/check_routing.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -77,3 +77,5 @@ final-checks: $(BUILD_DIR)/flow/final.odb
 
 -include Makefile.flow
 -include Makefile.backend
+-include Makefile.views
+-include Makefile.doc

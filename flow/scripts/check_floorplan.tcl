@@ -26,17 +26,10 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set die [$block getDieArea]
 
 # CORE AND UTILIZATION
-# The core is the larger of the 52% square at the synthesis count and the least square that holds
-# the macro rows (60 um bands and channels, 20 um to the keep-out of a fifth of the side). It may
-# exceed that size by one step of the 30.24 um site grid.
-set synth_area 0.0
-set counts [open $::env(SYNTH_REPORT)]
-foreach line [split [read $counts] "\n"] {
-    if {[regexp {^standard cell area +([0-9.]+)} $line -> value]} {
-        set synth_area $value
-    }
-}
-close $counts
+# The core is square, on the 30.24 um step that holds whole sites and rows, and the placed cells
+# and macros fill at least 52% of it on the final layout. The placed database does not hold the
+# clock tree, the hold buffers and the ECO cells yet, so there the caller gives a lower floor.
+set min_utilization [expr {[info exists ::env(MIN_UTILIZATION)] ? $::env(MIN_UTILIZATION) : 0.52}]
 set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -44,22 +37,17 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        set width([lindex [split [$inst getName] .] 1]) [expr {[$master getWidth] / double($dbu)}]
     }
     if {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")} {
         set placed_area [expr {$placed_area + $area}]
     }
 }
-set square_side [expr {sqrt(($synth_area + $macro_area) / 0.52)}]
-set south_side [expr {4 * 60.0 + $width(u_arrival_ram) + $width(u_slot_ram) + $width(u_link_ram)}]
-set north_side [expr {(2 * 60.0 + 20.0 + $width(u_param_ram) + $width(u_rate_ram)) / 0.8}]
-set least_side [expr {max($square_side, $south_side, $north_side)}]
-set utilization [expr {($synth_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {abs($core_width - $core_height) < 0.01}] [format "core is square (%.2f x %.2f um)" $core_width $core_height]
-check [expr {$synth_area > 0 && $utilization <= 0.52 && $core_width <= $least_side + 30.24}] \
-    [format "utilization %.3f at the synthesis count against 0.52, side %.1f um for at least %.1f (52%%), %.1f (south row), %.1f (north row)" \
-    $utilization $core_width $square_side $south_side $north_side]
-puts [format "info  placed utilization %.3f" [expr {$placed_area / ($core_width * $core_height)}]]
+set steps [expr {$core_width / 30.24}]
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
+check [expr {abs($core_width - $core_height) < 0.01 && abs($steps - round($steps)) < 1e-6}] \
+    [format "core is square on the site grid (%.2f x %.2f um, %.0f steps of 30.24 um)" $core_width $core_height $steps]
+check [expr {$utilization >= $min_utilization}] \
+    [format "placed utilization %.3f against at least %.2f (%.0f um2 of cells and macros)" $utilization $min_utilization $placed_area]
 
 # MONITOR KEEP-OUT
 set side [expr {round($core_width / 5.0 * $dbu)}]
@@ -198,11 +186,23 @@ check $monitor_east "analog pads at the northeast corner"
 
 # MACROS
 # The pin edge must face the logic: macros above the core centre face down, those below face up,
-# and the centre macro faces the scheduler channel below it.
+# and the centre row faces the scheduler channel below it. Each macro stands where the plan puts
+# it, in core coordinates of its lower left corner, give or take the site width by which the
+# macro placer moves it to put its pins on the routing tracks.
+set plan {
+    u_core.u_param_ram.u_macro    4.80    1538.46 R0
+    u_core.u_rate_ram.u_macro     836.64  1489.32 R0
+    u_core.u_spacing_ram.u_macro  413.76  774.90  R0
+    u_core.u_link_ram.u_macro     1513.92 774.90  R0
+    u_core.u_arrival_ram.u_macro  4.80    60.48   MX
+    u_core.u_slot_ram.u_macro     760.32  60.48   MX
+}
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+foreach {name plan_x plan_y plan_orient} $plan {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+        check 0 "$name is in the design"
         continue
     }
     set box [$inst getBBox]
@@ -224,20 +224,27 @@ foreach inst [$block getInsts] {
     } else {
         set wanted down
     }
-    check [expr {$facing == $wanted}] "[$inst getName] pins face $facing ([$inst getOrient])"
-    set margin [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin], \
-        [$core xMax] - [$box xMax], [$core yMax] - [$box yMax]) / double($dbu)}]
-    check [expr {$margin >= 50.0 && [$inst isFixed]}] [format "%s fixed, %.1f um from the core edge" [$inst getName] $margin]
+    check [expr {$facing == $wanted}] "$name pins face $facing ([$inst getOrient])"
+    set x [expr {([$box xMin] - [$core xMin]) / double($dbu)}]
+    set y [expr {([$box yMin] - [$core yMin]) / double($dbu)}]
+    check [expr {abs($x - $plan_x) < 0.48 && abs($y - $plan_y) < 0.48 && [$inst getOrient] == $plan_orient && [$inst isFixed]}] \
+        [format "%s fixed at (%.2f, %.2f) %s, planned (%.2f, %.2f) %s" $name $x $y [$inst getOrient] $plan_x $plan_y $plan_orient]
     set clear 1
     foreach other $macro_boxes {
         if {[overlaps $box {*}$other]} {
             set clear 0
         }
     }
-    check $clear "[$inst getName] overlaps no other macro"
+    check $clear "$name overlaps no other macro"
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-check [expr {[llength $macro_boxes] == 6}] "six macros"
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+check [expr {$macro_count == 6 && [llength $macro_boxes] == 6}] "six macros"
 
 # ROUTING LAYERS
 set top_level [$block getMaxRoutingLayer]

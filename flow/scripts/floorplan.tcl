@@ -118,11 +118,11 @@ place_pad_group IO_WEST $start [pads_of {
 place_pad_group IO_WEST [expr {$start + 19 * 80.0 + 20.0}] {u_pad_iovdd_west}
 
 # SOUTH PADS
-# The FRM port is split around one supply pad in front of each south macro, so its groups face
-# the band and the channels between the macros.
+# The FRM port is split around the core supply pads in front of the south macros, so its groups
+# face the band, the channel between the macros and the free southeast corner.
 set vss_start [expr {$centre(u_arrival_ram) - 50.0}]
 set vdd_start [expr {$centre(u_slot_ram) - 50.0}]
-set iovss_start [expr {max($centre(u_link_ram) - 50.0, $vdd_start + 580.0)}]
+set iovss_start [expr {$vdd_start + 580.0}]
 place_pad_group IO_SOUTH [expr {$vss_start - 3 * 80.0}] [pads_of {frm_credit frm_start frm_valid}]
 place_pad_group IO_SOUTH $vss_start {u_pad_vss_south}
 place_pad_group IO_SOUTH [expr {$vss_start + 100.0}] [pads_of {
@@ -136,41 +136,28 @@ place_pad_group IO_SOUTH $iovss_start {u_pad_iovss_south}
 place_pad_group IO_SOUTH [expr {$iovss_start + 100.0}] [pads_of {frm_data[14] frm_data[15]}]
 
 # EAST PADS
-# The grant port faces the free edge below the monitor keep-out. Its core supply pads stand in
-# front of u_link_ram.
-set grant_low [pads_of {
+# The grant port is split around the core supply pads in front of u_link_ram: nine pads are
+# centred on the free edge below it, and seven end at the keep-out above it.
+place_pad_group IO_EAST [expr {$low(u_link_ram) / 2 - 9 * 40.0}] [pads_of {
     grant_error grant_credit grant_parity grant_valid grant_frm
     grant_vc[0] grant_vc[1] grant_vc[2] grant_vc[3]
 }]
-set grant_high [pads_of {grant_vc[4] grant_vc[5] grant_vc[6] grant_vc[7] grant_vc[8] grant_vc[9] irq}]
-if {$low(u_link_ram) < $core_side / 4} {
-    set start [expr {($high(u_link_ram) + $core_side - $keepout_side) / 2 - 16 * 40.0}]
-    place_pad_group IO_EAST [expr {$start - 210.0}] {u_pad_vdd_east u_pad_vss_east}
-    place_pad_group IO_EAST $start [concat $grant_low $grant_high]
-    place_pad_group IO_EAST [expr {$start + 16 * 80.0 + 10.0}] {u_pad_iovdd_east u_pad_iovss_east}
-} else {
-    set supply_start [expr {($low(u_link_ram) + $high(u_link_ram)) / 2 - 100.0}]
-    place_pad_group IO_EAST [expr {$supply_start - 9 * 80.0}] $grant_low
-    place_pad_group IO_EAST $supply_start {u_pad_vdd_east u_pad_vss_east}
-    place_pad_group IO_EAST [expr {$supply_start + 200.0}] $grant_high
-    place_pad_group IO_EAST [expr {$supply_start + 200.0 + 7 * 80.0 + 10.0}] {u_pad_iovdd_east u_pad_iovss_east}
-}
+place_pad_group IO_EAST $low(u_link_ram) {u_pad_vdd_east u_pad_vss_east}
+set keepout_low [expr {$core_side - $keepout_side}]
+place_pad_group IO_EAST [expr {$keepout_low - 7 * 80.0}] [pads_of {
+    grant_vc[4] grant_vc[5] grant_vc[6] grant_vc[7] grant_vc[8] grant_vc[9] irq
+}]
+place_pad_group IO_EAST [expr {$keepout_low + 10.0}] {u_pad_iovdd_east u_pad_iovss_east}
 
 # NORTH PADS
-# Clocks, SPI and test pads face the free span east of u_param_ram, with clk in the middle. The
-# analog pads sit at the corner in front of the keep-out.
-if {$low(u_rate_ram) > $core_side / 2 + 200.0} {
-    set start [expr {($right(u_param_ram) + $left(u_rate_ram)) / 2 - 9 * 40.0}]
-    place_pad_group IO_NORTH [expr {$start - 310.0}] {u_pad_vdd_north_0 u_pad_vss_north_0 u_pad_iovdd_north}
-    place_pad_group IO_NORTH [expr {$start + 9 * 80.0 + 10.0}] {u_pad_vdd_north_1 u_pad_vss_north_1 u_pad_iovss_north}
-} else {
-    set start [expr {($right(u_param_ram) + $core_side - $keepout_side) / 2 - 9 * 40.0}]
-    place_pad_group IO_NORTH [expr {$start - 610.0}] {u_pad_vdd_north_1 u_pad_vss_north_1 u_pad_iovss_north}
-    place_pad_group IO_NORTH [expr {$start - 310.0}] {u_pad_vdd_north_0 u_pad_vss_north_0 u_pad_iovdd_north}
-}
+# Clocks, SPI and test pads face the gap between u_param_ram and u_rate_ram, with clk in the
+# middle. The analog pads sit at the corner in front of the keep-out.
+set start [expr {($right(u_param_ram) + $left(u_rate_ram)) / 2 - 9 * 40.0}]
+place_pad_group IO_NORTH [expr {$start - 310.0}] {u_pad_vdd_north_0 u_pad_vss_north_0 u_pad_iovdd_north}
 place_pad_group IO_NORTH $start [pads_of {
     spi_miso spi_mosi spi_cs_n spi_sclk clk bclk rst_n test_mode scan_en
 }]
+place_pad_group IO_NORTH [expr {$start + 9 * 80.0 + 10.0}] {u_pad_vdd_north_1 u_pad_vss_north_1 u_pad_iovss_north}
 place_pad_group IO_NORTH [expr {$core_side - 140.0}] {u_pad_monitor_0 u_pad_monitor_1}
 
 # CORNERS, FILLERS AND BOND PADS

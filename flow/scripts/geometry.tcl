@@ -34,9 +34,10 @@ proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-# The keep-out is a fifth of the core side, rounded up to whole sites so that the Metal1 rails it
+# The keep-out is a fifth of the core side, rounded up to whole steps of 30.24 um so that its
+# edges lie on site and row boundaries: no row is cut through the middle, and the Metal1 rails it
 # cuts end on the 5 nm manufacturing grid.
-set keepout_side [snap_up [expr {$core_side / 5.0}] $site_width]
+set keepout_side [snap_up [expr {$core_side / 5.0}] 30.24]
 
 proc macro_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -44,14 +45,11 @@ proc macro_size {name} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Arrangement under trial: A keeps three rows (param and rate north, spacing alone in the centre,
-# arrival, slot and link south), B moves link into the centre row beside spacing, C moves rate
-# into the centre row beside spacing, facing param across the rate channel.
-set macro_plan_name [expr {[info exists ::env(MACRO_PLAN)] ? $::env(MACRO_PLAN) : "A"}]
-
 # Lower left corner of each placed macro in core coordinates, and the side its pin edge faces.
+# The north row faces the rate channel. u_spacing_ram and u_link_ram in the centre row and the
+# south row face the scheduler channel between them.
 proc macro_plan {} {
-    global core_side macro_band side_margin keepout_side keepout_gap site_width row_height macro_plan_name
+    global core_side macro_band side_margin keepout_side keepout_gap site_width row_height
     lassign [macro_size u_core.u_param_ram.u_macro] param_width param_height
     lassign [macro_size u_core.u_rate_ram.u_macro] two_port_width two_port_height
     lassign [macro_size u_core.u_link_ram.u_macro] link_width link_height
@@ -60,42 +58,15 @@ proc macro_plan {} {
     set bottom [snap_up $macro_band $row_height]
     set centre_y [snap_down [expr {($core_side - $two_port_height) / 2}] $row_height]
     set east_x [snap_down [expr {$core_side - $side_margin - $link_width}] $site_width]
-    set arrival_right [expr {$side_margin + $two_port_width}]
-    set south_slot_x [snap_down [expr {($arrival_right + $east_x - $two_port_width) / 2}] $site_width]
-    set north_rate_x [snap_down [expr {$core_side - $keepout_side - $keepout_gap - $two_port_width}] $site_width]
+    set rate_x [snap_down [expr {$core_side - $keepout_side - $keepout_gap - $two_port_width}] $site_width]
+    set spacing_x [snap_down [expr {($east_x - $two_port_width) / 2}] $site_width]
+    set slot_x [snap_up [expr {$side_margin + $two_port_width + 70.0}] $site_width]
 
-    set plan [list \
+    return [list \
         u_core.u_param_ram.u_macro $side_margin [snap_down [expr {$top - $param_height}] $row_height] down \
-        u_core.u_arrival_ram.u_macro $side_margin $bottom up]
-    switch $macro_plan_name {
-        A {
-            lappend plan \
-                u_core.u_rate_ram.u_macro $north_rate_x [snap_down [expr {$top - $two_port_height}] $row_height] down \
-                u_core.u_spacing_ram.u_macro [snap_down [expr {($core_side - $two_port_width) / 2}] $site_width] \
-                    $centre_y down \
-                u_core.u_slot_ram.u_macro $south_slot_x $bottom up \
-                u_core.u_link_ram.u_macro $east_x $bottom up
-        }
-        B {
-            set spacing_x [snap_down [expr {($east_x - $two_port_width) / 2}] $site_width]
-            lappend plan \
-                u_core.u_rate_ram.u_macro $north_rate_x [snap_down [expr {$top - $two_port_height}] $row_height] down \
-                u_core.u_spacing_ram.u_macro $spacing_x $centre_y down \
-                u_core.u_link_ram.u_macro $east_x $centre_y down \
-                u_core.u_slot_ram.u_macro [snap_up [expr {$arrival_right + 70.0}] $site_width] $bottom up
-        }
-        C {
-            set rate_x [snap_down [expr {($core_side - 2 * $two_port_width - 60.0) / 2}] $site_width]
-            lappend plan \
-                u_core.u_rate_ram.u_macro $rate_x $centre_y up \
-                u_core.u_spacing_ram.u_macro [snap_up [expr {$rate_x + $two_port_width + 60.0}] $site_width] \
-                    $centre_y down \
-                u_core.u_slot_ram.u_macro $south_slot_x $bottom up \
-                u_core.u_link_ram.u_macro $east_x $bottom up
-        }
-        default {
-            error "unknown macro plan $macro_plan_name"
-        }
-    }
-    return $plan
+        u_core.u_rate_ram.u_macro $rate_x [snap_down [expr {$top - $two_port_height}] $row_height] down \
+        u_core.u_spacing_ram.u_macro $spacing_x $centre_y down \
+        u_core.u_link_ram.u_macro $east_x $centre_y down \
+        u_core.u_arrival_ram.u_macro $side_margin $bottom up \
+        u_core.u_slot_ram.u_macro $slot_x $bottom up]
 }
