@@ -71,8 +71,8 @@ final-checks: $(BUILD_DIR)/flow/final.odb
 	NETLIST=$(BUILD_DIR)/flow/final.v SCAN_CHAINS=$(BUILD_DIR)/flow/scan_chains.tsv \
 	    SCAN_BUILD=$(abspath $(BUILD_DIR))/scan_shift tests/scan/run.sh || status=1; \
 	TB_BUILD=$(abspath $(BUILD_DIR))/tb tb/four_state/run.sh || status=1; \
-	grep -h "^MBIST macro=" $(BUILD_DIR)/signoff/front/bench/run.test=mbist.log || status=1; \
-	! grep -h "^MBIST macro=.*result=FAIL" $(BUILD_DIR)/signoff/front/bench/run.test=mbist.log || status=1; \
+	python3 flow/scripts/macro_table.py $(BUILD_DIR)/flow/reports/macro_table.rst --signoff $(BUILD_DIR)/signoff/katydidon \
+	    --netlist $(BUILD_DIR)/flow/final.v --odb $(BUILD_DIR)/flow/final.odb || status=1; \
 	exit $$status
 
 -include Makefile.flow

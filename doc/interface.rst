@@ -738,7 +738,7 @@ The receivers then return their depth as given under Credits.
      - the parameter table
      - 200 ns, with ``clk`` and ``bclk`` running when it rises
    * - core soft reset, CONTROL[0]
-     - scheduler, rate pipeline with its dither word, frame, FRM builder, the three links; the init sweep runs at release, leaving every circuit idle and off the wheel
+     - scheduler, rate pipeline with its dither word, FRM builder, the three links (the frame keeps running); the init sweep runs at release, leaving every circuit idle and off the wheel
      - registers, counters, MBIST results, parameter table, ``irq``
      - 1 us
    * - port soft reset, CONTROL[1]
