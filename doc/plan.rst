@@ -256,7 +256,7 @@ Clock trees
   The advance adds to that margin and takes the same amount off the macro input hold.
 - The macro inputs need up to 1.38 ns of hold at the slow corner (address) and about 0.4 ns at the fast one.
   The advance and the launching flop's clock to output (about 0.3 ns, estimated) cover most of it.
-  The rest, 0.3 to 0.4 ns, is one delay cell on each of the about 1,170 macro inputs that a register drives (functional and BIST ports), placed in the halo rows at the pin edge.
+  The rest, 0.33 to 0.63 ns over the range of the advance, is one or two delay cells that hold repair puts on each of the about 1,170 macro inputs that a register drives (functional and BIST ports), in the halo rows at the pin edge.
   Address and data setup is negative, so the inputs can afford the advance and the delay.
 - Clock buffers drive at most 8 sinks, and the tree is built to meet the clock slew limit at the slow corner.
 - The bclk pad sits beside clk.
@@ -318,7 +318,7 @@ Test
 Floorplan
 ---------
 
-The core is square, at 52% utilization counted as cell and macro area over core area.
+The core is square, at 52% utilization counted as placed cell and macro area over core area.
 The macro sizes come from their LEF views.
 
 .. list-table::
@@ -345,24 +345,26 @@ The macro sizes come from their LEF views.
      -
      - 1.461
 
-- Before synthesis we estimate the standard cells at 0.65 to 0.75 mm² (31,000 cells).
-  At 52% the core is then (1.461 + 0.70) / 0.52 = 4.16 mm², a side of 2,015 to 2,062 um over the range of the estimate, near 2,050 um.
-- The first synthesis gave 23,826 standard cells without ABC buffers (0.359 mm²), fewer than estimated, so 52% would give a core of 1,871 um.
-  The macro rows do not fit in that: the south row (three macros with their 60 um band, channels and halos) needs 2,026 um, more than the north row with the keep-out.
-  The core is therefore 2,026.08 um square (67 rows of 30.24 um), and utilization is 44% after synthesis and 46% to 48% after placement, the tree and repair.
-- The die adds on each side a band for the core ring (two 10 um rings 6 um apart and 6 um from the core, rounded up to the site grid as 42.88 um), the 180 um I/O cells and 140 um for the bond pads and seal ring: 2,026.08 + 2 x 362.88 = 2,751.84 um square, 7.573 mm².
-- A pad row between the corner cells is 2,751.84 - 2 x (140 + 180) = 2,112 um long.
-  The fullest side, with 22 pads of 80 um and 10 um of filler on each side of a supply pad, needs 1,820 um, so the die is set by the core and not by the pads.
+- Before synthesis we estimated the standard cells at 0.65 to 0.75 mm² (31,000 cells), which gave a core near 2,050 um.
+- The first layout (run 07) placed 501,849 um² of standard cells (28,460 cells with scan, the clock tree, repair and hold buffers, without fill) beside 1,460,798 um² of macros.
+  The sum, 1,962,647 um², at 52% is a core of 3,774,321 um², 1,942.8 um square.
+  We round down to whole steps of 30.24 um (63 sites, 8 rows), so the core is 64 steps, 1,935.36 um square (3.746 mm²), and run 07's cells would fill 52.4% of it.
+- The die adds on each side a band for the core ring (two 10 um rings 6 um apart and 6 um from the core, rounded up to the site grid as 42.88 um), the 180 um I/O cells and 140 um for the bond pads and seal ring: 1,935.36 + 2 x 362.88 = 2,661.12 um square, 7,081,560 um², within the die area goal of 7,122,000 um².
+- A pad row between the corner cells is 2,661.12 - 2 x (140 + 180) = 2,021.12 um long.
+  The fullest sides (west and south), with 22 pads of 80 um and 10 um of filler on each side of a supply pad, need 1,820 um, so the die is still set by the core and not by the pads.
+- After the macros (1.461 mm²) and the keep-out (0.155 mm²), 2.13 mm² is left, of which the 40 um halos take about 0.46 mm².
+  The remaining 1.67 mm² holds run 07's cells at 30% density.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros face the logic that uses them.
-The north row faces the rate pipeline and the FRM builder in the rate channel, and ``u_spacing_ram`` and the south row face the scheduler channel.
-Every macro has its signal pins on its bottom edge in the LEF view, so a macro whose pins face down is placed R0 and one whose pins face up is placed MX.
-The script reads the pin edge from each master and fails if a macro has pins on more than one edge.
+The scheduler reads and writes ``u_link_ram``, ``u_slot_ram``, ``u_arrival_ram`` and ``u_spacing_ram``, the rate pipeline ``u_param_ram``, ``u_rate_ram`` and ``u_spacing_ram``, and the FRM builder ``u_param_ram`` and ``u_rate_ram``.
+The earlier arrangement (three macros in the south row, two and the keep-out in the north row) needs 2,026 um in both rows, so it cannot shrink to the new side.
+We therefore move ``u_link_ram`` out of the south row into the centre row beside ``u_spacing_ram``.
+All four scheduler macros then face one scheduler channel, two from above and two from below, and the two rate pipeline macros face the rate channel from above.
 
-.. list-table:: Placement in core coordinates at a side of 2,026.08 um
+.. list-table:: Placement in core coordinates at a side of 1,935.36 um
    :header-rows: 1
 
    * - instance
@@ -370,61 +372,78 @@ The script reads the pin edge from each master and fails if a macro has pins on 
      - orientation
      - pins face
    * - ``u_param_ram``
-     - 60.00, 1,629.18
+     - 4.80, 1,538.46
      - R0
      - down, rate channel
    * - ``u_rate_ram``
-     - 915.36, 1,580.04
+     - 836.64, 1,489.32
      - R0
      - down, rate channel
    * - ``u_spacing_ram``
-     - 670.08, 820.26
+     - 413.76, 774.90
+     - R0
+     - down, scheduler channel
+   * - ``u_link_ram``
+     - 1,513.92, 774.90
      - R0
      - down, scheduler channel
    * - ``u_arrival_ram``
-     - 60.00, 60.48
+     - 4.80, 60.48
      - MX
      - up, scheduler channel
    * - ``u_slot_ram``
-     - 804.48, 60.48
-     - MX
-     - up, scheduler channel
-   * - ``u_link_ram``
-     - 1,549.44, 60.48
+     - 760.32, 60.48
      - MX
      - up, scheduler channel
 
-- The macros stand about 60 um in from the core edges.
+The macro placer then moves each macro by less than a site (0.08 to 0.42 um here) to put its pins on the routing tracks.
+Every macro has its signal pins on its bottom edge in the LEF view, so a macro whose pins face down is placed R0 and one whose pins face up is placed MX.
+The script reads the pin edge from each master and fails if a macro has pins on more than one edge.
+
+- The north and south rows stand 60 um in from the core edge.
+  That band carries the pad nets to the port registers, which sit beside their pads.
+  At the west and east edges the macros stand 4.8 um in, nearly flush, since the pad nets there enter between the rows.
+  The few west and east pad nets that face a macro run along the 47.7 um between the pad row and the macro, where the core ring holds only TopMetal1 and TopMetal2.
   Metal5 runs horizontally and TopMetal1 and TopMetal2 carry power, so no signal crosses a macro vertically.
-  The band between the macros and the core edge carries the pad nets to the port registers, which sit beside their pads.
-- ``u_spacing_ram`` is centred, and the scheduler channel below it and the rate channel above it are equal.
-  The three 385.37 um macro heights and the two bands leave 374.4 um for each.
-- The south row leaves two 59 um channels, between ``u_arrival_ram`` and ``u_slot_ram`` and between ``u_slot_ram`` and ``u_link_ram``.
-  The FRM port nets reach the south band through them.
+- The north row holds ``u_param_ram``, a 47.4 um gap, ``u_rate_ram`` and 20.1 um to the keep-out.
+- The centre row holds ``u_spacing_ram`` and ``u_link_ram`` with their bottom edges level, 414.7 um apart, and ``u_link_ram`` at the east edge.
+  The 414 um column west of ``u_spacing_ram`` and the gap between the two carry the rate pipeline's paths to the pins of ``u_spacing_ram`` and the inbound and MBIST nets.
+- The south row holds ``u_arrival_ram`` and ``u_slot_ram`` with a 70.0 um channel between them.
+  East of ``u_slot_ram`` the southeast corner is free (489.6 um wide up to ``u_link_ram``), for the grant port and the end of the FRM port.
+- The scheduler channel between the south and centre rows is 329.1 um high.
+  The rate channel is 329.1 um high below ``u_rate_ram`` and 378.2 um below ``u_param_ram``.
 - The rate pipeline writes ``u_spacing_ram`` from the rate channel around the macro.
-  The path runs from the pipeline's last stage to the input registers at the pin edge, a full cycle.
-- Each macro has a halo of 40 um, a hard placement blockage for the placer.
-  A script places the capture flops and BIST stage flops in the rows of the halo, each as close to its pin as the row allows, and fixes them.
-  A capture flop is then at most 40 um from its DOUT pin, against the 75 um limit (23.0 um at worst on the final layout).
+  The wrapper registers only the BIST inputs, so the path runs from the pipeline's write registers straight to the port B pins, 1.25 to 1.7 mm in one cycle less the macro's setup.
+  The write stays 13 cycles after the pop.
+- The scheduler reads Nrm from ``u_param_ram`` in its phase.
+  The address runs from the scheduler's register to the macro pins, and the read data from the capture flops at the pin edge back to the scheduler, each a full cycle over 1.4 to 1.8 mm through the west column.
+- Each macro has a halo of 40 um, a hard placement blockage for the placer on three sides and a soft one along the pin edge.
+  A script places the capture flops and BIST stage flops in the rows of the pin-edge halo, each as close to its pin as the row allows, and fixes them.
+  A capture flop is then at most 40 um from its DOUT pin, against the 75 um limit.
   The hold delay cells of the macro inputs go in the same rows.
 - Rows stop short of each macro: one row is left out above and below it and 2.5 um beside it, so that rails and cells keep clear of the SRAM's drawn NWell, which reaches 0.225 um outside its LEF outline, and fill cells keep the 1.8 um of PWell to it (NW.b1).
-  Row pieces wholly under the hard halos (the channels between the north macros and between the south macros, and the strip beside the keep-out) are removed: they could hold only fill, and their rails took stacked vias right beside the macro grid's TopVia1 cuts where a core strap straddles a macro edge.
+  Row pieces wholly under the hard halos are removed: they could hold only fill, and their rails took stacked vias right beside the macro grid's TopVia1 cuts where a core strap straddles a macro edge.
+  Row pieces shorter than the 75.6 um strap pitch are removed as well, since their rails can miss every strap.
   The pin-edge rows start one row away from the macro.
-- After the halos and the keep-out, about 2.1 mm² is left for 0.65 to 0.75 mm² of cells.
+
+We laid out three arrangements to global route before choosing this one (run 08).
+Keeping the earlier rows with narrower channels, or moving ``u_rate_ram`` into the centre row, gave longer wires and worse placed timing.
 
 Keep-out
 ~~~~~~~~
 
-The northeast corner of the core holds a square of a fifth of the core side for the process monitor: 405.216 um at 2,026.08 um, rounded up to whole sites (405.6 um) so that the rails that it cuts end on the 5 nm manufacturing grid.
+The northeast corner of the core holds a square of a fifth of the core side for the process monitor: 387.072 um at 1,935.36 um, rounded up to 13 steps of 30.24 um (393.12 um), so that its edges lie on site and row boundaries.
+No row is then cut through the middle, and the rails that it cuts end on the 5 nm manufacturing grid.
+It spans 1,542.24 to 1,935.36 um in both core coordinates.
 It carries a placement blockage and a routing blockage on Metal1 to Metal5, and the power grid on TopMetal1 and TopMetal2 passes over it.
-``u_rate_ram`` ends 20 um short of it.
+``u_rate_ram`` ends 20.1 um short of it and ``u_link_ram`` 430.9 um below it.
 
 Pad order
 ~~~~~~~~~
 
 Signal pads are centred on the free spans of the core edge, and supply pads stand in front of the macros.
 A signal group that is wider than its span reaches it along the band.
-The groups are listed from the west or south end of each side.
+The groups are listed from the west or south end of each side, and positions are in core coordinates along the side.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +453,24 @@ The groups are listed from the west or south end of each side.
      - free span of the core edge (um)
      - order
    * - west
-     - 446 to 1,659, between ``u_arrival_ram`` and ``u_param_ram``
-     - VSS, VDD; ``in_credit``, ``in_start``, ``in_valid``, ``in_data[0]`` to ``in_data[15]``, centred on the span; IOVDD
+     - 446 to 1,538, between ``u_arrival_ram`` and ``u_param_ram``
+     - VSS, VDD (22 to 202) in front of ``u_arrival_ram``; ``in_credit``, ``in_start``, ``in_valid``, ``in_data[0]`` to ``in_data[15]`` (232 to 1,752), centred on the span; IOVDD (1,772 to 1,852) in front of ``u_param_ram``
    * - south
-     - the two 59 um channels of the south row
-     - ``frm_credit``, ``frm_start``, ``frm_valid``; VSS; ``frm_data[0]`` to ``frm_data[7]`` across the first channel; VDD; ``frm_data[8]`` to ``frm_data[13]`` across the second channel; IOVSS; ``frm_data[14]``, ``frm_data[15]``
+     - the 70 um channel of the south row, and 1,446 to 1,935 east of ``u_slot_ram``
+     - ``frm_credit``, ``frm_start``, ``frm_valid`` (57 to 297); VSS (307 to 387) in front of ``u_arrival_ram``; ``frm_data[0]`` to ``frm_data[7]`` (397 to 1,037) across the channel; VDD (1,063 to 1,143) in front of ``u_slot_ram``; ``frm_data[8]`` to ``frm_data[13]`` (1,153 to 1,633); IOVSS (1,643 to 1,723); ``frm_data[14]``, ``frm_data[15]`` (1,733 to 1,893) in front of the free corner
    * - east
-     - 397 to 1,645, between ``u_link_ram`` and the keep-out
-     - VDD, VSS; ``grant_error``, ``grant_credit``, ``grant_parity``, ``grant_valid``, ``grant_frm``, ``grant_vc[0]`` to ``grant_vc[9]``, ``irq``, centred on the span; IOVDD, IOVSS in front of the keep-out
+     - 0 to 775 below ``u_link_ram``, and 1,111 to 1,542 between it and the keep-out
+     - ``grant_error``, ``grant_credit``, ``grant_parity``, ``grant_valid``, ``grant_frm``, ``grant_vc[0]`` to ``grant_vc[3]`` (27 to 747), centred on the free edge; VDD, VSS (785 to 965) in front of ``u_link_ram``; ``grant_vc[4]`` to ``grant_vc[9]``, ``irq`` (982 to 1,542), ending at the keep-out; IOVDD, IOVSS in front of the keep-out
    * - north
-     - the 95 um gap between ``u_param_ram`` and ``u_rate_ram``
-     - VDD, VSS, IOVDD; ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``, ``clk``, ``bclk``, ``rst_n``, ``test_mode``, ``scan_en``, with clk in front of the gap; VDD, VSS, IOVSS; ``monitor_0``, ``monitor_1`` at the corner in front of the keep-out
+     - the 47 um gap between ``u_param_ram`` and ``u_rate_ram``
+     - VDD, VSS, IOVDD in front of ``u_param_ram``; ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``, ``clk``, ``bclk``, ``rst_n``, ``test_mode``, ``scan_en`` (453 to 1,173), with clk in front of the gap; VDD, VSS, IOVSS in front of ``u_rate_ram``; ``monitor_0``, ``monitor_1`` at the corner in front of the keep-out
 
-The west span of 1,214 um holds 15 pads of 80 um, so two inbound pads at each end of the group face the macro rows.
-The east span holds all 16 grant pads.
-The CI floorplan check holds the pad sides and order, the keep-out, the macro positions and orientations and the utilization.
+The west span of 1,093 um holds 13 pads of 80 um, so three inbound pads at the south end and three at the north end face the macro rows.
+The east side splits the grant port around the supply pads of ``u_link_ram``.
+Nine pads face the free edge below it, and the seven above it reach 129 um over its top edge because the 431 um span holds only five.
+A supply pad counts as in front of a macro when its centre is: the west VSS pad reaches 18 um past the south end of ``u_arrival_ram``, which does not matter, since a supply pad feeds the core ring and only its position keeps its pad net off the signal spans.
+Positions of every pad on the final layout are generated into the integration notes.
+The CI floorplan check holds the pad sides and counts, the core supply pads in front of macros, the keep-out, the macro positions and orientations and the utilization.
 
 Power
 -----
@@ -464,14 +486,15 @@ We budget against 32 mV, 3% of the 1.08 V slow corner.
   The 10 um ring keeps 6 um between its nets, and the straps are 5 um wide, so the rule binds only between the ring and a strap that runs beside it.
   Our own check measures the rule on the final layout, in straps and rings as well as in signal routing.
 
-Before synthesis we size the grid for 100 mA of core current, 23.6 mA/mm² spread over the core.
+Before synthesis we size the grid for 100 mA of core current, 26.7 mA/mm² spread over the 1,935.36 um core.
 This is a design assumption, not an estimate of the workload's power, which the sign-off run takes from the workload's activity.
 
-- A TopMetal2 strap of one net carries a 75.6 um strip, and fed from both ends across 2,026 um it drops 1.79 uA/um x 2.9 mOhm/um x 2,026² / 8 = 2.7 mV.
+- A TopMetal2 strap of one net carries a 75.6 um strip, and fed from both ends across 1,935 um it drops 2.02 uA/um x 2.9 mOhm/um x 1,935² / 8 = 2.7 mV.
   TopMetal1 (21 mOhm/sq) alone would drop 4.0 mV, and the two as a mesh about half of either.
-- The ring carries up to 10 mA from a pad for about 830 um to the point halfway to the next pad, which drops about 6 mV on TopMetal2 and 9 mV on TopMetal1.
+- The pads of one net are not evenly spaced along the ring: the south and east VSS pads stand about 2,500 um apart along it.
+  At 100 mA spread round the ring each of them supplies about 16 mA, and the midpoint drops about 15 mV on TopMetal2 alone and 9 mV with TopMetal1 in parallel.
 - Rail drop over the 75.6 um between via stacks is below 0.1 mV.
-- That leaves about 20 mV of the 32 mV for the pads, bond connections and via stacks, and the static IR run checks the whole.
+- That leaves about 20 mV of the 32 mV for the pads, bond connections and via stacks, and the static IR run checks the whole with the workload's real current, which is far below the 100 mA assumption (8.2 mW in the core in run 07).
 
 Sign-off
 --------
@@ -492,7 +515,8 @@ RTL freeze
 
 The RTL is frozen at commit dee9788 (wheel scheduler pipelined for the routed clock).
 Later RTL changes need a reason from a report, a review or a failing test.
-At freeze the outline is a core of 2,026.08 um and a die of 2,751.84 um square (die area 7,572,623 um²), which joins the limits as a goal on die_area_um2.
+At freeze the outline was a core of 2,026.08 um and a die of 2,751.84 um square (7,572,623 um²), which the macro rows then needed.
+The outline joins the limits as a goal of at most 7,122,000 um² of die area, the 52% square of run 07's placed cells, and the floorplan above meets it with a die of 2,661.12 um square.
 No limit is relaxed, and every timing exception has a written reason in the SDC.
 
 CI runs ``signoff run --only lock,design,bench`` (mutants from the first passing bench, coverage from RTL freeze), the flow through global placement, ``signoff run --early`` on the placed database, and the floorplan check.

@@ -79,3 +79,30 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc); lvs pass
      - 28,460 placed, 47.8%
      - d5f97a4
+   * - 08 arrangement A at the 1,935.36 um core
+     - global route
+     - -0.02 (global route)
+     - n/a
+     - -0.01
+     - 0 (wire length 2,737,382 um)
+     - n/a
+     - 52.5% at global route
+     - 5e77ae9
+   * - 08 arrangement B at the 1,935.36 um core
+     - global route
+     - met (global route)
+     - 0
+     - +0.04
+     - 0 (wire length 2,699,877 um)
+     - n/a
+     - 52.3% at global route
+     - 5e77ae9
+   * - 08 arrangement C at the 1,935.36 um core
+     - global route
+     - met (global route)
+     - 0
+     - +0.05
+     - 0 (wire length 2,763,064 um)
+     - n/a
+     - 52.4% at global route
+     - 5e77ae9 and d379a0c
