@@ -43,6 +43,16 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # ANTENNAS
 # Each round reroutes the nets it touched. The detailed route stage checks the result on wires.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# Antenna diodes are loads, so they push some nets past the fanout limit of 8. Those nets are
+# split here, on global-route parasitics. Left to the ECO, which sees no wire on a new net, the
+# split got a buffer sized for its pins alone (sg13g2_buf_1 into 0.42 pF, -1.4 ns in run 09).
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # TIMING ON ROUTED ESTIMATES
