@@ -9,7 +9,8 @@ for file in "$@"; do
         exit 1
     fi
 done
-digest=$(for file in "$@"; do printf '%s ' "$file"; sha256sum < "$file"; done | sha256sum)
+# Names are taken relative to the checkout, so a clone in another folder reuses a build cache.
+digest=$(for file in "$@"; do printf '%s ' "${file#"$PWD"/}"; sha256sum < "$file"; done | sha256sum)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
     echo "$digest" > "$stamp"
 fi
