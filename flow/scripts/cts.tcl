@@ -96,6 +96,58 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# SINKS ON TRUNK NETS
+# The tree builder can hang a register straight on a trunk net, far from the buffer that drives
+# it: in run 09 a FIFO flop sat 940 um from its level-5 buffer, among six leaf buffers, and read
+# 186 ps of clock slew at the typical corner against 150. Such a sink gets a buffer of its own
+# beside the trunk buffer, which then sees one short load and the new buffer drives the long wire.
+proc isolate_trunk_sinks {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set isolated 0
+    foreach inst [$block getInsts] {
+        if {![string match "clkbuf_*" [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set buffers 0
+        set sinks {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[string match "clkbuf_*" [[$load getInst] getName]]} {
+                incr buffers
+            } else {
+                lappend sinks $load
+            }
+        }
+        if {$buffers == 0} {
+            continue
+        }
+        lassign [$output getAvgXY] found driver_x driver_y
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} {
+                continue
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 \
+                -load_pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+                -buffer_name clkbuf_sink_$isolated -net_name clknet_sink_$isolated
+            puts [format "clock sink %s on trunk %s, %.0f um away, gets its own buffer" \
+                [[$sink getInst] getName] [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+            incr isolated
+        }
+    }
+    return $isolated
+}
+isolate_trunk_sinks 100.0
+
 # MACRO BRANCH
 # The tree builder accepts no second call in one session, so the branch is built by hand: from a
 # root buffer below the clk pad, one chain of repeaters to each macro, and a leaf buffer beside
