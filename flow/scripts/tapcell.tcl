@@ -47,6 +47,29 @@ foreach row [$block getRows] {
 }
 puts "rows removed under hard blockages: $removed"
 
+# The rail on the keep-out's lower edge lies half inside its Metal2 to Metal5 blockage, so it gets
+# no via stack and floats: in run 09 the 99 fill cells below the keep-out had no VSS. The row
+# below the keep-out therefore ends at the keep-out's west edge.
+set core [$block getCoreArea]
+set keepout [expr {round($keepout_side * [$block getDbUnitsPerMicron])}]
+set keepout_x [expr {[$core xMax] - $keepout}]
+set keepout_y [expr {[$core yMax] - $keepout}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] != $keepout_y || [$box xMax] <= $keepout_x} {
+        continue
+    }
+    set site [$row getSite]
+    set sites [expr {($keepout_x - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+    }
+    puts "row $name ends at the keep-out, [expr {$sites}] sites"
+}
+
 # A row piece shorter than the TopMetal1 strap pitch can miss every strap, which leaves its rails
 # unconnected (PSM-0069 on a 55 um piece between two centre row macros), so it is removed too.
 set strap_pitch [expr {round(75.6 * [$block getDbUnitsPerMicron])}]
