@@ -107,6 +107,44 @@ repair_timing -hold -hold_margin 0.05
 # Hold buffers load the nets that they join, which put two pins over 300 fF at sign-off in the
 # run before. The electrical repair runs once more on what the timing repair left.
 repair_design -slew_margin 20 -cap_margin 20
+
+# repair_design resizes nothing on some extracted nets that break a pin's slew limit: in run 09 an
+# sg13g2_a21oi_1 drove u_spacing_ram's B_DIN[26] over 79 um at 0.73 ns against 0.595, through
+# three rounds. Each such driver outside the pad ring takes the next drive strength of its cell.
+proc upsize_slew_drivers {} {
+    set file $::reports/${::to}_slew.rpt
+    report_check_types -max_slew -violators -scene slow > $file
+    set channel [open $file]
+    set report [read $channel]
+    close $channel
+    set resized 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0 || [string match "*u_pad*" $name]} {
+            continue
+        }
+        set driver [sta::sta_to_db_inst [get_cells -of_objects \
+            [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+            continue
+        }
+        foreach step {2 4 8 16} {
+            set bigger [[ord::get_db] findMaster ${family}_[expr {$strength * $step}]]
+            if {$bigger ne "NULL"} {
+                $driver swapMaster $bigger
+                puts "ECO: [$driver getName] $master -> [$bigger getName] for the slew at $name"
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+upsize_slew_drivers
 detailed_placement
 set after [snapshot]
 
