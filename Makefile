@@ -54,6 +54,7 @@ signoff: $(BUILD_DIR)/flow/final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff/katydidon || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) long-bench || status=1; \
 	exit $$status
 
 # PROJECT CHECKS ON THE FINAL LAYOUT
@@ -74,6 +75,23 @@ final-checks: $(BUILD_DIR)/flow/final.odb
 	python3 flow/scripts/macro_table.py $(BUILD_DIR)/flow/reports/macro_table.rst --signoff $(BUILD_DIR)/signoff/katydidon \
 	    --netlist $(BUILD_DIR)/flow/final.v --odb $(BUILD_DIR)/flow/final.odb || status=1; \
 	exit $$status
+
+# BENCH RUNS OUTSIDE SIGN-OFF
+# The 12 ms grant-credit stall is too long for the sign-off bench, and the MBIST fault runs force macro
+# pins, which a sign-off bench may not reach. Each check is also run on its broken copy.
+MBIST_FAULTS := "+test=mbist_fault +mbist_fault=u_param_ram:A:63:1:700" \
+    "+test=mbist_fault +mbist_fault=u_link_ram:A:5:0" "+test=mbist_fault +mbist_fault=u_rate_ram:A:31:1" \
+    "+test=mbist_fault +mbist_fault=u_spacing_ram:A:12:1:1" "+test=mbist_fault +mbist_fault=u_arrival_ram:A:24:0:512" \
+    "+test=mbist_fault +mbist_fault=u_slot_ram:A:0:0:1023"
+
+.PHONY: long-bench
+long-bench:
+	LONG_BUILD=$(abspath $(BUILD_DIR))/long_bench/stall tb/long_run.sh +test=credit_stall_long
+	LONG_BUILD=$(abspath $(BUILD_DIR))/long_bench/stall tb/long_run.sh \
+	    --break tests/cases/long_stall_bad/wheel_time_runs_on.patch +test=credit_stall_long
+	LONG_BUILD=$(abspath $(BUILD_DIR))/long_bench/fault tb/long_run.sh --top katydidon_fault_tb $(MBIST_FAULTS)
+	LONG_BUILD=$(abspath $(BUILD_DIR))/long_bench/fault tb/long_run.sh --top katydidon_fault_tb \
+	    --break tests/cases/mbist_fault_bad/link_compare_dropped.patch "+test=mbist_fault +mbist_fault=u_link_ram:A:5:0"
 
 -include Makefile.flow
 -include Makefile.backend

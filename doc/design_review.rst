@@ -42,8 +42,8 @@ Findings
      - After a 1 ms grant-credit stall a 1 M cells/s circuit is granted in about 1,040 consecutive frames, and a 12 ms stall puts the lag past half the arrival range.
      - serious
      - New arrival is max(arrival, wheel time) + spacing, and the wheel time holds during a credit wait and when 256 ticks ahead of the pointer.
-     - ``+test=credit_stall`` at 1 ms and 12 ms
-     - open: the bench stalls credits for 1 ms and 2 ms, not 12 ms, to stay inside its time budget
+     - ``+test=credit_stall`` at 1 ms and 2 ms in the sign-off bench; ``+test=credit_stall_long`` at 12 ms in ``make long-bench``, part of ``make signoff`` and not of CI
+     - closed: the 12 ms run passes on RTL (wheel lag 0 ticks at the end of the stall), and fails on its broken copy in which the wheel time runs on during the stall
    * - R5
      - At Nrm = 2 a waiting FRM grant holds every circuit, and the wheel falls to one decision per 25.75 cycles.
      - serious

@@ -141,18 +141,20 @@ module katydidon_tb;
         early_tolerance_ns = tick_ns + 4.0 * 2.0 * BCLK_HALF_NS;
 
         case (test_name)
-            "workload":      test_workload();
-            "rate_extremes": test_rate_extremes();
-            "credit_stall":  test_credit_stall();
-            "small_nrm":     test_small_nrm();
-            "activation":    test_activation();
-            "event_races":   test_event_races();
-            "resets":        test_resets();
-            "mbist":         test_mbist();
-            "errors":        test_errors();
-            "spi_timing":    test_spi_timing();
-            "bn_clear":      test_bn_clear();
-            default:         bench_error({"unknown run ", test_name});
+            "workload":          test_workload();
+            "rate_extremes":     test_rate_extremes();
+            "credit_stall":      test_credit_stall();
+            "credit_stall_long": test_credit_stall_long();
+            "small_nrm":         test_small_nrm();
+            "activation":        test_activation();
+            "event_races":       test_event_races();
+            "resets":            test_resets();
+            "mbist":             test_mbist();
+            "mbist_fault":       test_mbist_fault();
+            "errors":            test_errors();
+            "spi_timing":        test_spi_timing();
+            "bn_clear":          test_bn_clear();
+            default:             bench_error({"unknown run ", test_name});
         endcase
         finish_bench();
     end

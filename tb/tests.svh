@@ -466,6 +466,10 @@ task automatic test_rate_extremes();
 endtask
 
 // RUN: CREDIT STALL
+localparam int STALL_CIRCUITS = 6;
+
+logic [15:0] stall_rates[STALL_CIRCUITS];
+
 // Grants during the stall are held to the credits the chip still had, which the SAR checks on every grant.
 task automatic stall_grants(input real stall_ns);
     grant_withhold = 1'b1;
@@ -474,46 +478,93 @@ task automatic stall_grants(input real stall_ns);
     release_grant_credits();
 endtask
 
-task automatic test_credit_stall();
+// Six circuits from 2 k to 10 M cells/s, each at its ACR before the stall.
+task automatic stall_traffic_start();
     logic [63:0] word = word_for(RATE_MAX, 16'd0, RATE_MAX, 4'd15, 4'd14, NRM_32);
-    logic [15:0] rates[6];
-    int          earlier[6];
+    int          earlier[STALL_CIRCUITS];
     real         expected;
-    logic [15:0] lag;
 
-    arm_watchdog(5000.0);
     chip_reset();
     wait_link_up();
     frm_auto_brm_every = 1;
-    rates = '{rate_from_cells(1.0e6), rate_from_cells(5.0e6), rate_from_cells(200.0e3), rate_from_cells(20.0e3),
-              rate_from_cells(10.0e6), rate_from_cells(2.0e3)};
-    for (int index = 0; index < 6; index++) start_circuit(index, word, rates[index]);
+    stall_rates[0] = rate_from_cells(1.0e6);
+    stall_rates[1] = rate_from_cells(5.0e6);
+    stall_rates[2] = rate_from_cells(200.0e3);
+    stall_rates[3] = rate_from_cells(20.0e3);
+    stall_rates[4] = rate_from_cells(10.0e6);
+    stall_rates[5] = rate_from_cells(2.0e3);
+    for (int index = 0; index < STALL_CIRCUITS; index++) start_circuit(index, word, stall_rates[index]);
     #(20000.0);
-    for (int index = 0; index < 6; index++) earlier[index] = grant_count[index];
+    for (int index = 0; index < STALL_CIRCUITS; index++) earlier[index] = grant_count[index];
     #(40000.0);
-    for (int index = 0; index < 5; index++) begin
-        expected = 40000.0 / spacing_ns(rates[index]);
+    for (int index = 0; index < STALL_CIRCUITS - 1; index++) begin
+        expected = 40000.0 / spacing_ns(stall_rates[index]);
         if (grant_count[index] - earlier[index] < $rtoi(expected * 0.95) - 2)
             bench_error($sformatf("circuit %0d before the stall: %0d grants in 40 us, ACR gives %0.1f", index,
                                   grant_count[index] - earlier[index], expected));
     end
+endtask
 
-    // 1 ms, and 2 ms in place of 12 ms. A stall past half the arrival range (10.2 ms) would take longer
-    // than every other run together, so only the wheel-time hold is shown here, not the arrival wrap.
+// The 2 k cells/s circuit has too few cells in the window to count, so only the faster five are checked.
+task automatic check_after_stall(input string label);
+    int          earlier[STALL_CIRCUITS];
+    real         expected;
+    logic [15:0] lag;
+
+    for (int index = 0; index < STALL_CIRCUITS; index++) earlier[index] = grant_count[index];
+    #(200000.0);
+    for (int index = 0; index < STALL_CIRCUITS - 1; index++) begin
+        expected = 200000.0 / spacing_ns(stall_rates[index]);
+        if (grant_count[index] - earlier[index] < int'(expected * 0.95) - 2 ||
+            grant_count[index] - earlier[index] > int'(expected) + 10)
+            bench_error($sformatf("circuit %0d after the stall: %0d grants in 200 us, ACR gives %0.1f", index,
+                                  grant_count[index] - earlier[index], expected));
+    end
+    spi_read(REG_WHEEL_LAG, lag);
+    $display("%s: wheel lag %0d ticks 200 us after the release", label, lag[9:0]);
+endtask
+
+// 1 ms and 2 ms. The stall past half the arrival range (10.2 ms) is the run credit_stall_long, which is
+// kept out of the sign-off bench for its length.
+task automatic test_credit_stall();
+    arm_watchdog(5000.0);
+    stall_traffic_start();
     for (int stall = 0; stall < 2; stall++) begin
         stall_grants(stall == 0 ? 1000000.0 : 2000000.0);
-        for (int index = 0; index < 6; index++) earlier[index] = grant_count[index];
-        #(200000.0);
-        for (int index = 0; index < 5; index++) begin
-            expected = 200000.0 / spacing_ns(rates[index]);
-            if (grant_count[index] - earlier[index] < int'(expected * 0.95) - 2 ||
-                grant_count[index] - earlier[index] > int'(expected) + 10)
-                bench_error($sformatf("circuit %0d after the stall: %0d grants in 200 us, ACR gives %0.1f", index,
-                                      grant_count[index] - earlier[index], expected));
-        end
-        spi_read(REG_WHEEL_LAG, lag);
-        $display("stall %0d: wheel lag %0d ticks 200 us after the release", stall, lag[9:0]);
+        check_after_stall($sformatf("stall %0d", stall));
     end
+    quiesce_and_balance();
+endtask
+
+// RUN: CREDIT STALL, LONG
+// The wheel time must hold through the whole stall. Had it run on, every arrival would lie more than half
+// the arrival range behind it at the release and would compare as due in the future.
+task automatic test_credit_stall_long();
+    real         stall_us;
+    logic [15:0] lag;
+    int          earlier[STALL_CIRCUITS];
+
+    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 12000.0;
+    $display("grant credits withheld for %0.0f us", stall_us);
+    arm_watchdog(stall_us + 3000.0);
+    stall_traffic_start();
+
+    // the lag is read near the end of the stall, while the head decision still waits
+    grant_withhold = 1'b1;
+    #(stall_us * 1000.0 - 10000.0);
+    spi_read(REG_WHEEL_LAG, lag);
+    $display("wheel lag %0d ticks at the end of the stall", lag[9:0]);
+    if (lag[9:0] > 10'd256) bench_error($sformatf("WHEEL_LAG %0d ticks under the stall, beyond the 256-tick lead",
+                                                  lag[9:0]));
+    #(10000.0);
+    burst_exempt = 10;
+    release_grant_credits();
+
+    // the slowest circuit, which the window does not count, is granted again within two spacings
+    for (int index = 0; index < STALL_CIRCUITS; index++) earlier[index] = grant_count[index];
+    check_after_stall($sformatf("stall of %0.0f us", stall_us));
+    for (int index = 0; index < STALL_CIRCUITS; index++)
+        wait_grants(index, earlier[index] + 1, 2.0 * spacing_ns(stall_rates[index]));
     quiesce_and_balance();
 endtask
 
@@ -913,6 +964,86 @@ task automatic test_mbist();
     for (int circuit = 0; circuit < 4; circuit++) start_circuit(circuit, word, circuit_target[circuit]);
     for (int circuit = 0; circuit < 4; circuit++) check_intervals(circuit, 5, circuit_target[circuit], "after MBIST");
     quiesce_and_balance();
+endtask
+
+// RUN: MBIST WITH A FAULT
+// The bench top katydidon_fault_tb forces one read data bit of one macro while MBIST reads it, as given by
+// +mbist_fault=MACRO:A:BIT:VALUE, with an optional :ADDRESS for a fault at one address only. Without an
+// address the bit reads VALUE at every address, so the first failing address is 0.
+int fault_macro = -1;
+int fault_bit;
+bit fault_value;
+int fault_address = -1;
+
+function automatic bit is_number(input string text);
+    if (text.len() == 0) return 1'b0;
+    for (int index = 0; index < text.len(); index++)
+        if (text[index] < "0" || text[index] > "9") return 1'b0;
+    return 1'b1;
+endfunction
+
+function automatic void parse_mbist_fault(input string text);
+    string fields[$];
+    int    start = 0;
+    int    macro = -1;
+
+    for (int index = 0; index <= text.len(); index++)
+        if (index == text.len() || text[index] == ":") begin
+            fields.push_back(text.substr(start, index - 1));
+            start = index + 1;
+        end
+    if (fields.size() < 4 || fields.size() > 5) begin
+        bench_error({"mbist_fault needs MACRO:A:BIT:VALUE[:ADDRESS], got ", text});
+        return;
+    end
+    for (int index = 0; index < 6; index++) if (fields[0] == MACRO_NAMES[index]) macro = index;
+    if (macro < 0) bench_error({"mbist_fault names no macro: ", fields[0]});
+    if (fields[1] != "A") bench_error({"mbist_fault port must be A, the read port of every macro: ", fields[1]});
+    if (!is_number(fields[2]) || fields[2].atoi() >= ((macro == 0) ? 64 : 32))
+        bench_error({"mbist_fault bit out of the word: ", fields[2]});
+    if (fields[3] != "0" && fields[3] != "1") bench_error({"mbist_fault value must be 0 or 1: ", fields[3]});
+    if (fields.size() == 5 && (!is_number(fields[4]) || fields[4].atoi() > 1023))
+        bench_error({"mbist_fault address out of range: ", fields[4]});
+    if (error_count > 0) return;
+
+    fault_bit     = fields[2].atoi();
+    fault_value   = fields[3] == "1";
+    fault_address = (fields.size() == 5) ? fields[4].atoi() : -1;
+    fault_macro   = macro;
+endfunction
+
+task automatic test_mbist_fault();
+    string       text;
+    logic [15:0] result;
+    logic [15:0] fail;
+    logic [15:0] expected_fail;
+    bit          expect_pass;
+
+    arm_watchdog(1000.0);
+    if (!$value$plusargs("mbist_fault=%s", text)) begin
+        bench_error("run mbist_fault without +mbist_fault");
+        return;
+    end
+    parse_mbist_fault(text);
+    if (fault_macro < 0) return;
+    $display("fault on %s bit %0d reads %0d at %s", MACRO_NAMES[fault_macro], fault_bit, fault_value,
+             (fault_address < 0) ? "every address" : $sformatf("address %0d", fault_address));
+    chip_reset();
+    wait_link_up();
+
+    // only the faulty macro fails, at the first address whose read shows the fault
+    run_mbist(result);
+    if (result[8] !== 1'b1) bench_error("MBIST_RESULT done bit clear");
+    for (int macro = 0; macro < 6; macro++) begin
+        spi_read(REG_MBIST_FAIL0 + 7'(macro), fail);
+        $display("MBIST macro=%s result=%s", MACRO_NAMES[macro], (result[macro] && !fail[15]) ? "PASS" : "FAIL");
+        expect_pass   = macro != fault_macro;
+        expected_fail = expect_pass ? 16'h0000 : {6'b100000, 10'((fault_address < 0) ? 0 : fault_address)};
+        if (result[macro] !== expect_pass || fail !== expected_fail)
+            bench_error($sformatf("%s: MBIST_RESULT bit %0b and MBIST_FAIL_ADDR %h, expected %0b and %h",
+                                  MACRO_NAMES[macro], result[macro], fail, expect_pass, expected_fail));
+    end
+    spi_expect(REG_STATUS, 16'h0004, 16'h000e);
 endtask
 
 // RUN: ERRORS
