@@ -106,3 +106,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - n/a
      - 52.4% at global route
      - 5e77ae9 and d379a0c
+   * - 09 first layout of arrangement B
+     - GDS, sign-off in two groups
+     - -0.065 (signoff, func slow)
+     - -0.065
+     - +0.052 (signoff, all modes)
+     - 0
+     - 0 (signoff drc, 1,656 s); lvs pass; grid: 99 fill cells without VSS
+     - 28,946 placed, 52.5%
+     - bde5d5f
