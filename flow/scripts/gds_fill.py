@@ -135,12 +135,26 @@ patterns = {
     "Metal4": (3.0, 4.0, 0.5),
     "Metal5": (3.0, 4.0, 0.5),
 }
+#
+# Between dense wiring the squares rarely fit, and an 800 um window over standard cells and SRAMs
+# came out at 24.9% of Metal2 and Metal3 against the 25% minimum (M2Fil.h, M3Fil.h). A second pass
+# puts 1 um squares on a 1.42 um grid into what the first pass left, 0.42 um clear of its squares.
+# An empty window keeps the first pattern's density, well under the 75% maximum.
+def fill_shapes(number):
+    shapes = top.begin_shapes_rec(layout.layer(number, FILL))
+    shapes.unselect_cells("RM_IHPSG13_*")
+    return db.Region(shapes)
+
+
 for name, (size, pitch, clearance) in patterns.items():
     number = METALS[name]
     keepout = pads if name == "Metal5" else blocks
     area = inside - keepout.sized(um(1.0)) - metal_shapes(number).sized(um(clearance))
     metal_tile = fill_cell(f"katydidon_fill_{name.lower()}", [((number, FILL), (0.0, 0.0, size, size))])
     tiled_fill(area, metal_tile, (0.0, 0.0, size, size), (pitch, pitch))
+    small_area = area - fill_shapes(number).sized(um(0.42))
+    small_tile = fill_cell(f"katydidon_fill_{name.lower()}_small", [((number, FILL), (0.0, 0.0, 1.0, 1.0))])
+    tiled_fill(small_area, small_tile, (0.0, 0.0, 1.0, 1.0), (1.42, 1.42))
 
 for cell in (tile, metal1_tile):
     print(f"{cell.name}: {sum(1 for _ in cell.each_parent_inst())} arrays")
