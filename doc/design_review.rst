@@ -103,7 +103,7 @@ Findings
      - moderate
      - The north and south rows stand 60 um in from the core edges, and the band carries the pad nets and the port registers. At the 1,935.36 um core the west and east macros stand 4.8 um in; the few pad nets that face a macro there (three inbound pads at each end of the west group, two grant pads above ``u_link_ram``) run along the 47.7 um between the pad row and the macro, where the core ring holds only TopMetal1 and TopMetal2.
      - CI floorplan check, board-timing run at the slow and fast corners into 10 pF; global and detailed route without overflow or open nets (run 09)
-     - closed: floorplan check passes, and board timing passes slack and sdc in func and mbist at slow and fast (runs 04 and 07)
+     - closed: floorplan check passes, and board timing passes slack and sdc in func and mbist at slow and fast (runs 04, 07 and 10); run 10 routes with no overflow and no router violation
 
 Further cases
 -------------
@@ -179,46 +179,46 @@ It also recomputed the outline, utilization (52.4% at run 07's cells), the die (
      - moderate
      - The ring figure is redone from the pad positions (about 15 mV on TopMetal2 alone, 9 mV with TopMetal1 in parallel, inside the 32 mV budget). The pads stay: the workload draws 8.2 mW in the core, far below 100 mA.
      - sign-off ir on the final layout (run 09)
-     - open until run 09
+     - closed: sign-off ir 0.85 mV (0.070%) on run 10
    * - F2
      - The macro inputs need 1.43 ns of hold at slow with uncertainty; an advance of 0.5 ns and 0.3 ns of clock to output leave 0.33 to 0.63 ns, more than the one delay cell of 0.3 to 0.4 ns that the plan gave.
      - moderate
      - The plan gives 0.33 to 0.63 ns, one or two delay cells that hold repair places on each macro input in the halo rows.
      - sign-off slack, hold in every mode at slow and fast (run 09)
-     - open until run 09
+     - closed: hold +0.047 ns at worst in every mode and corner in the sign-off run of run 10
    * - F3
      - The plan timed the spacing write around ``u_spacing_ram`` to input registers at the pin edge, which the wrapper does not have; a register stage there would move the write into the scheduler's phase or to 14 cycles after the pop.
      - moderate
      - No register is added. The plan states the path as it is built: from the rate pipeline's write registers to the port B pins in one cycle, 13 cycles after the pop.
      - sign-off slack on the macro input paths (run 09); the bench's 13-cycle assertion (``+test=workload``)
-     - open until run 09
+     - closed: setup +0.049 ns at worst in func in the sign-off run of run 10, and ``+test=workload`` passes
    * - F4
      - The keep-out's lower edge at 1,548.00 um lay on no row boundary (409.52 rows), so one row was cut through the middle and its rail could lie inside the keep-out.
      - minor
      - The keep-out is 393.12 um (13 steps of 30.24 um), on the site and row grid both ways; ``u_rate_ram`` moves 5.76 um west to keep 20.1 um from it.
      - floorplan check in CI and on the final layout
-     - open until run 09
+     - closed: floorplan check passes on run 10, and sign-off grid passes once the row below the keep-out ends at its west edge (run 09 showed 99 fill cells without VSS)
    * - F5
      - The west VSS pad (42 to 122 um) reaches 18.5 um past the south end of ``u_arrival_ram``.
      - minor
      - None: a supply pad feeds the core ring, and its centre stands in front of the macro, which is what keeps its pad net off a signal span. The plan says so.
      - floorplan check (core supply pads in front of macros)
-     - open until run 09
+     - closed: floorplan check passes on run 10 (core supply pads in front of macros)
    * - F6
      - The first east grant group (123 to 843 um) was not centred on the 0 to 775 um span below ``u_link_ram``, and the second ran 55 um in front of the keep-out although it should end there.
      - minor
      - The first group is centred on its span (27 to 747 um), VDD and VSS start at the macro's lower edge, and the second group ends at the keep-out (982 to 1,542 um).
      - floorplan check; pad table generated from the final layout
-     - open until run 09
+     - closed: on run 10 the groups stand at 27 to 747 um and 982 to 1,542 um (pad table of the integration notes)
    * - F7
      - The plan gave no south pad positions, so nothing held them.
      - minor
      - The pad table gives positions on every side, and the integration notes list every pad from the final layout.
      - pad table generator on the final layout
-     - open until run 09
+     - closed: the pad table is generated from the final database of run 10
    * - F8
      - The scheduler's Nrm read of ``u_param_ram`` runs 1.4 to 1.8 mm from the south and centre rows through the west column, which the placement notes did not cover.
      - minor
      - The plan states it as a registered full-cycle path each way (scheduler register to the macro pins, capture flops to the scheduler).
      - sign-off slack in func mode (run 09)
-     - open until run 09
+     - closed: after detailed routing of run 10 this was the worst path (-1.238 ns at A_MEN); the first ECO round sized it to +0.199 ns, and sign-off reads +0.049 ns at worst

@@ -244,8 +244,9 @@ VDD and VSS reach the core through a core ring, one 10 um line of each net on To
 Straps 5 um wide at a 75.6 um pitch run vertically on TopMetal1 and horizontally on TopMetal2 from ring to ring, and Metal5 straps join the macros' supply pins.
 
 The static IR drop limit is 3% per rail, all of it owned by this one flat level.
-The whole sign-off run on the layout of run 07 (commit d5f97a4) measured 25.99 mW from the workload's activity and a worst static IR drop of 0.78 mV (0.065%).
-These figures come from the run record "Timing, electrical, drc and lvs met", section Sign-off groups, and change with every new layout.
+The whole sign-off run on the layout of run 10 (commit e8256f7) measured 26.12 mW from the workload's activity, of which 8.3 mW is drawn in the core (3.5 mW in the clock trees, 2.4 mW in the macros) and 17.8 mW in the output pads driving their 10 pF loads.
+The worst static IR drop was 0.85 mV (0.070%) on the core rails.
+These figures come from the run record "Sign-off at the 1,935.36 um core", section Sign-off, and change with every new layout.
 
 Test
 ----

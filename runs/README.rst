@@ -115,3 +115,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc, 1,656 s); lvs pass; grid: 99 fill cells without VSS
      - 28,946 placed, 52.5%
      - bde5d5f
+   * - 10 sign-off at the 52% core
+     - GDS, whole sign-off with --record
+     - +0.049 (signoff, func and mbist slow)
+     - 0
+     - +0.047 (signoff, shift fast)
+     - 0
+     - 2 fill-density windows (signoff drc: M2Fil.h, M3Fil.h); lvs pass
+     - 28,830 placed, 52.6%
+     - e8256f7 (layout), 089d950 (sign-off)

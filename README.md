@@ -3,57 +3,75 @@
 Katydidon-ABR is an available-bit-rate (ABR) cell rate controller for ATM line cards.
 It sits beside the segmentation-and-reassembly device (SAR) of an OC-192 card and paces 1,024 ABR circuits.
 It updates each circuit's allowed cell rate from the backward RM cells by the TM 4.0 source rules, turns the rate into a cell spacing, schedules the circuits on a two-level timing wheel and grants one cell every four core cycles (25.75 M decisions/s at 103 MHz).
-The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macros, 28,460 placed standard cells and a ring of 81 pads in an 88-lead QFN.
+The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macros, 28,830 placed standard cells and a ring of 81 pads in an 88-lead QFN, on a die of 2,661.12 um square.
 
 ![routed layout](runs/layout_small.png)
 
-The chip is **not signed off**: `signoff run signoff/katydidon.toml` ends SIGNOFF OPEN, with one open item, `routing:top_layer`, a 'tool:' row (below).
-Every other check passes on the layout of commit d5f97a4 (RTL frozen at dee9788): 28 checks pass and 5 have nothing to judge, in the whole run recorded in `runs/07_signoff_closed.rst` (verdict lines in `runs/07_reports/signoff_run.txt`, figures in `runs/signoff.csv`); the figures below come from that run, and each row names its source.
+The chip is **not signed off**: `signoff run signoff/katydidon.toml` ends SIGNOFF OPEN at best, with one open item, `routing:top_layer`, a 'tool:' row (below).
+The figures below come from run 10, the layout of commit e8256f7 at the 1,935.36 um core, and the whole `signoff run --record` on it at commit 089d950 (`runs/10_signoff_at_52.rst`, verdict lines in `runs/10_reports/signoff_run.txt`, figures in `runs/signoff.csv`).
+That run failed drc on two fill-density windows (M2Fil.h, M3Fil.h at 24.9% and 25.0% against 25%), which commit 27d27a6 mends in the metal fill; each row names its source.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.034 ns at worst (func, slow); mbist +0.156, shift +0.502 | run 07, `signoff` slack |
-| hold | met at fast, 50 ps uncertainty | +0.034 ns at worst (shift, slow), +0.049 ns at fast | run 07, `signoff` slack |
-| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met | run 07, `signoff` electrical |
-| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | `signoff` bench, workload |
-| size | about 31,000 placed cells | 21,252 logic cells after synthesis, 28,460 placed without fill | run 07, `signoff` size and placement |
-| core | square, 52% utilization | 2,026.08 um square, 47.8% (the macro rows need this side; 52% would give 1,871 um) | run 07 |
-| die | pad ring with seal ring and fill | 2,751.84 um square, 7,572,623 um² | run 07 |
-| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | run 07 |
-| static IR drop | 3% per rail | 0.065% (0.78 mV) at 25.99 mW | run 07, `signoff` power and ir |
-| routing | signals on Metal1 to Metal5 | router clean, no overflow, no antenna violation; our routing check passes; `top_layer` counts the bond pads | run 07 |
-| MBIST | March C- on six macros, per-macro result | PASS on all six in the bench's mbist run (RTL) | `signoff` bench |
-| capture distance | 75 um from every DOUT pin | worst 23.0 um (u_link_ram) | run 07, `make final-checks` |
-| scan | eight chains within 5% | eight chains of 483 flops, 10 lockup latches; shift simulation passes on the final netlist | run 07, `make final-checks` |
-| DRC and LVS | clean, no waiver | drc: no marker (main, density and extra rules); lvs: 27 of 27 | run 07, `signoff` drc and lvs |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow); shift +0.955 | run 10, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | run 10, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 91 ps at worst | run 10, `signoff` electrical and clocks |
+| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | run 10, `signoff` bench, workload |
+| size | about 31,000 placed cells | 21,252 logic cells after synthesis, 28,830 placed without fill | run 10, `signoff` size and placement |
+| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | run 10, `make final-checks` |
+| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | run 10, `signoff` goals |
+| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | run 10 |
+| static IR drop | 3% per rail | 0.070% (0.85 mV) at 26.12 mW (8.3 mW in the core, 17.8 mW in the output pads) | run 10, `signoff` power and ir |
+| routing | signals on Metal1 to Metal5 | router clean, no overflow, no antenna violation; our routing check passes; `top_layer` counts the bond pads | run 10 |
+| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | run 10, `make final-checks` |
+| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | run 10, `make final-checks` |
+| scan | eight chains within 5% | eight chains of 483 flops, 10 lockup latches; shift simulation passes on the final netlist | run 10, `make final-checks` |
+| DRC and LVS | clean, no waiver | lvs: 27 of 27; drc: two fill-density windows under 25% on run 10's GDS, mended in the fill (see below) | run 10, `signoff` drc and lvs |
+
+Per macro, on the final netlist and layout of run 10 (`flow/scripts/macro_table.py`):
+
+| instance | master | MBIST through SPI | worst DOUT to capture flop |
+|---|---|---|---|
+| `u_core.u_arrival_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
+| `u_core.u_link_ram.u_macro` | RM_IHPSG13_1P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 18.8 um |
+| `u_core.u_param_ram.u_macro` | RM_IHPSG13_1P_1024x64_c2_bm_bist | PASS (4 of 4 runs) | 18.8 um |
+| `u_core.u_rate_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.2 um |
+| `u_core.u_slot_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
+| `u_core.u_spacing_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.7 um |
 
 ## Closed and open
 
 Closed:
 
 - The specification, the reference model and the RTL of every unit at full size (WHEEL_SLOTS = 1024), frozen at dee9788.
-- The testbench: eleven runs pass, one for each serious and moderate review finding, at 4,000 cycles per 1,000 decisions; coverage 99.1% of lines and 98.4% of branches; the mutants are caught 27 of 30 and 19 of 20.
+- The testbench: eleven runs pass in the sign-off bench, one for each serious and moderate review finding, at 4,000 cycles per 1,000 decisions; coverage 99.1% of lines and 98.4% of branches; the mutants are caught 27 of 30 and 19 of 20.
+  `make long-bench` (part of `make signoff`) adds the 12 ms grant-credit stall and one MBIST fault run per macro, each also run on a broken copy that it must fail.
+- The floorplan at a 52% core: three macro arrangements compared at global route (run 08), the chosen one reviewed on the requirements and the plan alone (findings F1 to F8 in `doc/design_review.rst`), then laid out (runs 09 and 10).
 - The flow to a GDS with seal ring and fill: floorplan, power grid, scan, clock trees, global and detailed routing, three ECO rounds on the routed database (func, shift, and a last func round), final views and GDS.
-- `signoff` passes lock, design, bench, coverage, mutants, gatesim (22 of 22), size, structure, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions, in every mode (func, mbist, shift) and corner.
-- Our own checks of what `signoff` does not measure pass on the final layout: floorplan and keep-out, routing layers and keep-out routing, capture distance, TopMetal2 supply spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state reset check and the MBIST result per macro.
+- `signoff` on run 10 passes design, bench, coverage, mutants, gatesim (22 of 22), size, structure, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals, in every mode (func, mbist, shift) and corner.
+- Our own checks of what `signoff` does not measure pass on the final layout of run 10: floorplan, macro positions and keep-out, utilization, routing layers and keep-out routing, capture distance, TopMetal2 supply spacing, chain lengths, the scan shift simulation on the final netlist, the four-state reset check and the MBIST result per macro.
+- Hand-off views (`make views`) and integration notes (`doc/integration.rst`).
 
-Open (in `signoff/pending`):
+Open:
 
-- `routing:top_layer`, a 'tool:' row: `signoff` counts the 65 port nets that end on the bond pads' TopMetal2 as signals above Metal5.
+- `routing:top_layer`, a 'tool:' row in `signoff/pending`: `signoff` counts the 65 port nets that end on the bond pads' TopMetal2 as signals above Metal5.
   Every port of a padded die ends on its bond pad, so the design cannot change this.
   Our routing check (`flow/scripts/check_routing.py`, in `make final-checks`, shown to fail on `tests/cases/routing_bad`) stands in: it reads the routed DEF and finds no signal wire, patch or via above Metal5 and none in a routing blockage, and ports above Metal5 only on bond pads.
+- drc on the GDS with the second fill pass (commit 27d27a6): the whole sign-off run of the release is to show it.
 
 Known limits, written down:
 
-- The whole run of run 07 left out the kit's extra DRC rule set (the configuration then set `decks.extra_rules = false`, as a release of a design over 10,000 cells does).
-  `signoff run --only drc` with the extra set on the same GDS then passed too (1,712 s, no marker), and the configuration now runs it.
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
+- The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the build folders of runs 09 and 10 (N/A there); it passes in the project's own checkout.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
-- Utilization is 47.8%, not 52%: the logic came out smaller than estimated, and the macro rows set the core side.
-- The credit stall case runs 1 ms and 2 ms, not 12 ms, to stay inside the bench's time budget.
-- MBIST uses solid backgrounds only, so a dead BIST read enable or a one-cycle MEN hold at a BIST_EN edge is not seen at the pins (two mutants that survive for this reason).
+  A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
+- Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
+  Worked through the RTL, none changes what is seen at the pins from the simulation's start state, so no bench run can catch them; they are listed, not removed.
+  A dead BIST read enable is caught by the mbist run from a zero or random start.
+- The MBIST fault runs force a macro's read data from the bench, which the sign-off bench may not do, so they run in `make long-bench` on RTL, not in gatesim or CI.
+- The bench drives rst_n low from time zero without an edge, so an RTL simulation from a random start leaves flops behind a closed clock gate unreset (7 of 11 runs fail that way); the sign-off bench starts from zero and ones, and gatesim's cell models reset on the level.
 
 ## Repository
 
@@ -62,7 +80,7 @@ Known limits, written down:
 | `rtl/` | SystemVerilog, one module per file; `katydidon` is the chip with its pads, `abr_core` the core |
 | `tb/` | top-level testbench (eleven runs), rate pipeline unit test, four-state reset check |
 | `model/` | Python reference model: rate format, rate update with dither, reciprocal, CRC-10, RM payloads, wheel |
-| `doc/` | design plan (specification, floorplan, clocking), interface specification, review table, scan notes |
+| `doc/` | design plan (specification, floorplan, clocking), interface specification, review table, scan notes, integration notes |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift` |
 | `flow/` | ORFS synthesis settings and our Tcl stages from floorplan to GDS, with the project's checks |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
@@ -83,6 +101,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
 
 `make final gds` continues from the placed database to the routed database and the GDS with seal ring and fill.
-`make signoff` runs the whole `signoff` command on them, then our own checks of what it does not measure (`make final-checks`): capture distance, keep-out, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check and the MBIST result per macro from the bench.
+`make signoff` runs the whole `signoff` command on them, then our own checks of what it does not measure (`make final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check and the MBIST result per macro from the sign-off run's gatesim on the final netlist; then `make long-bench` (the 12 ms credit stall and the MBIST fault runs, about 26 minutes).
+`make views` writes the hand-off views into `build/views/` from the final database and the last whole sign-off run, reads each back with a tool, and lists them in `build/views/MANIFEST.txt`; `make test-views` shows each read-back check failing on its bad case.
+`make integration-layout` regenerates the pad and keep-out tables of the integration notes from the final database.
 `runs/signoff.csv` holds the main figures of the last whole run; `signoff run --record` writes it, and the `record` check holds later runs to it.
 Flat timing across a hierarchy does not apply: the chip is one flat level.
