@@ -71,4 +71,9 @@ On the same layout the worst window then reads 29.0% on Metal2 and 29.5% on Meta
 
 ``make final-checks`` passes on this layout: placed utilization 52.6%, every macro at its planned position, routing layers and keep-out, capture distance (worst 18.8 um), eight chains of 483 with 10 lockup latches, the scan shift simulation on the final netlist, the four-state check, and MBIST PASS per macro in all four gatesim runs on the final netlist (``runs/10_reports/macro_table.rst``).
 
-Not run on this layout: drc on the refilled GDS within the whole run (a separate ``--only drc,lvs`` run is recorded in the runs table when it ends), and ``make views``, which needs a sign-off run of the same GDS.
+``signoff run --only drc,lvs`` on the refilled GDS of the same layout (commit 27d27a6) then passed both (``runs/10_reports/signoff_drc_refilled.txt``)::
+
+    PASS  lvs          27 of 27 items passed, 944 s
+    PASS  drc          3 of 3 items passed, 1712 s
+
+Not run on this layout: ``make views``, which needs a whole sign-off run of the same GDS; the release run does that.

@@ -9,7 +9,7 @@ The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macro
 
 The chip is **not signed off**: `signoff run signoff/katydidon.toml` ends SIGNOFF OPEN at best, with one open item, `routing:top_layer`, a 'tool:' row (below).
 The figures below come from run 10, the layout of commit e8256f7 at the 1,935.36 um core, and the whole `signoff run --record` on it at commit 089d950 (`runs/10_signoff_at_52.rst`, verdict lines in `runs/10_reports/signoff_run.txt`, figures in `runs/signoff.csv`).
-That run failed drc on two fill-density windows (M2Fil.h, M3Fil.h at 24.9% and 25.0% against 25%), which commit 27d27a6 mends in the metal fill; each row names its source.
+That run failed drc on two fill-density windows (M2Fil.h, M3Fil.h at 24.9% and 25.0% against 25%); commit 27d27a6 adds a second fill pass, and `signoff run --only drc,lvs` on the refilled GDS of the same layout passes both. Each row names its source.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ That run failed drc on two fill-density windows (M2Fil.h, M3Fil.h at 24.9% and 2
 | MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | run 10, `make final-checks` |
 | capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | run 10, `make final-checks` |
 | scan | eight chains within 5% | eight chains of 483 flops, 10 lockup latches; shift simulation passes on the final netlist | run 10, `make final-checks` |
-| DRC and LVS | clean, no waiver | lvs: 27 of 27; drc: two fill-density windows under 25% on run 10's GDS, mended in the fill (see below) | run 10, `signoff` drc and lvs |
+| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes on the refilled GDS (1,712 s, with the extra rules); lvs: 27 of 27 | run 10 with the fill of 27d27a6, `signoff` drc and lvs |
 
 Per macro, on the final netlist and layout of run 10 (`flow/scripts/macro_table.py`):
 
@@ -59,7 +59,6 @@ Open:
 - `routing:top_layer`, a 'tool:' row in `signoff/pending`: `signoff` counts the 65 port nets that end on the bond pads' TopMetal2 as signals above Metal5.
   Every port of a padded die ends on its bond pad, so the design cannot change this.
   Our routing check (`flow/scripts/check_routing.py`, in `make final-checks`, shown to fail on `tests/cases/routing_bad`) stands in: it reads the routed DEF and finds no signal wire, patch or via above Metal5 and none in a routing blockage, and ports above Metal5 only on bond pads.
-- drc on the GDS with the second fill pass (commit 27d27a6): the whole sign-off run of the release is to show it.
 
 Known limits, written down:
 
