@@ -372,7 +372,7 @@ A new start clears the previous results.
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - MBIST_FAIL_ADDR5 (0x1F)
 
-MBIST writes solid backgrounds only, so a dead BIST read enable or a one-cycle MEN hold at a BIST_EN edge does not show in the result.
+MBIST writes solid backgrounds only. A stuck read data bit or a dead BIST read enable shows as FAIL for its macro, since a frozen word cannot match both the read-0 and the read-1 passes; ``make long-bench`` forces a stuck bit on each macro in turn and reads FAIL for exactly that macro.
 
 Process monitor
 ---------------
@@ -438,6 +438,7 @@ Known limits that matter at integration:
 
 - The sign-off leaves the kit's SRAMs, pads and bond pads as black boxes in DRC and LVS, so those cells rest on the kit's own verification.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352).
-- MBIST uses solid backgrounds only (see MBIST).
-- The credit stall case of the testbench runs 1 ms and 2 ms stalls, not 12 ms.
+- The timing models do not carry the SDC's derates or uncertainty, so a board-level timing run adds its own margin.
+- The SPEF files are sign-off's extraction, whose slow and fast corners scale the nominal capacitance by 1.12 and 0.88 through ``*C_UNIT``.
+- The models' supply pins are plain inputs, not ``pg_pin`` groups.
 - The power figures are copied from a run record while the layout tables are generated, so both must be refreshed together on every new layout.

@@ -124,3 +124,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 2 fill-density windows (signoff drc: M2Fil.h, M3Fil.h); 0 on the refilled GDS (27d27a6); lvs pass
      - 28,830 placed, 52.6%
      - e8256f7 (layout), 089d950 (sign-off)
+   * - 11 release 1.0 from a clean clone
+     - GDS, make signoff and make views
+     - +0.049 (signoff, func and mbist slow)
+     - 0
+     - +0.047 (signoff, shift fast)
+     - 0
+     - 0 (signoff drc); lvs pass
+     - 28,830 placed, 52.6%
+     - 27d27a6

@@ -7,30 +7,31 @@ The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macro
 
 ![routed layout](runs/layout_small.png)
 
-The chip is **not signed off**: `signoff run signoff/katydidon.toml` ends SIGNOFF OPEN at best, with one open item, `routing:top_layer`, a 'tool:' row (below).
-The figures below come from run 10, the layout of commit e8256f7 at the 1,935.36 um core, and the whole `signoff run --record` on it at commit 089d950 (`runs/10_signoff_at_52.rst`, verdict lines in `runs/10_reports/signoff_run.txt`, figures in `runs/signoff.csv`).
-That run failed drc on two fill-density windows (M2Fil.h, M3Fil.h at 24.9% and 25.0% against 25%); commit 27d27a6 adds a second fill pass, and `signoff run --only drc,lvs` on the refilled GDS of the same layout passes both. Each row names its source.
+**Release 1.0 is commit 27d27a6.**
+From a clean clone of that commit with an empty build folder, `make signoff` and `make views` ran end to end in 91 minutes (`runs/11_release_1_0.rst`).
+The chip is **not signed off**: the whole `signoff run signoff/katydidon.toml` of the release ends SIGNOFF OPEN, with 28 checks passing and one open item, `routing:top_layer`, a 'tool:' row (below).
+The figures below come from that run (verdict lines in `runs/11_reports/signoff_run.txt`); its layout is byte for byte that of run 10 (layout of commit e8256f7, `runs/10_signoff_at_52.rst`), whose whole run wrote `runs/signoff.csv`, and the release's record check found every figure equal.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow); shift +0.955 | run 10, `signoff` slack |
-| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | run 10, `signoff` slack |
-| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 91 ps at worst | run 10, `signoff` electrical and clocks |
-| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | run 10, `signoff` bench, workload |
-| size | about 31,000 placed cells | 21,252 logic cells after synthesis, 28,830 placed without fill | run 10, `signoff` size and placement |
-| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | run 10, `make final-checks` |
-| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | run 10, `signoff` goals |
-| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | run 10 |
-| static IR drop | 3% per rail | 0.070% (0.85 mV) at 26.12 mW (8.3 mW in the core, 17.8 mW in the output pads) | run 10, `signoff` power and ir |
-| routing | signals on Metal1 to Metal5 | router clean, no overflow, no antenna violation; our routing check passes; `top_layer` counts the bond pads | run 10 |
-| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | run 10, `make final-checks` |
-| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | run 10, `make final-checks` |
-| scan | eight chains within 5% | eight chains of 483 flops, 10 lockup latches; shift simulation passes on the final netlist | run 10, `make final-checks` |
-| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes on the refilled GDS (1,712 s, with the extra rules); lvs: 27 of 27 | run 10 with the fill of 27d27a6, `signoff` drc and lvs |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow); shift +0.955 | release 1.0, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | release 1.0, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 91 ps at worst | release 1.0, `signoff` electrical and clocks |
+| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | release 1.0, `signoff` bench, workload |
+| size | about 31,000 placed cells | 21,252 logic cells after synthesis, 28,830 placed without fill | release 1.0, `signoff` size and placement |
+| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | release 1.0, `make final-checks` |
+| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | release 1.0, `signoff` goals |
+| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | release 1.0 |
+| static IR drop | 3% per rail | 0.070% (0.85 mV) at 26.12 mW (8.3 mW in the core, 17.8 mW in the output pads) | release 1.0, `signoff` power and ir |
+| routing | signals on Metal1 to Metal5 | router clean, no overflow, no antenna violation; our routing check passes; `top_layer` counts the bond pads | release 1.0 |
+| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | release 1.0, `make final-checks` |
+| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | release 1.0, `make final-checks` |
+| scan | eight chains within 5% | eight chains of 483 flops, 10 lockup latches; shift simulation passes on the final netlist | release 1.0, `make final-checks` |
+| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes (with the extra rules); lvs: 27 of 27 | release 1.0, `signoff` drc and lvs |
 
-Per macro, on the final netlist and layout of run 10 (`flow/scripts/macro_table.py`):
+Per macro, on the final netlist and layout of release 1.0 (`flow/scripts/macro_table.py`, `runs/11_reports/macro_table.rst`):
 
 | instance | master | MBIST through SPI | worst DOUT to capture flop |
 |---|---|---|---|
@@ -50,9 +51,10 @@ Closed:
   `make long-bench` (part of `make signoff`) adds the 12 ms grant-credit stall and one MBIST fault run per macro, each also run on a broken copy that it must fail.
 - The floorplan at a 52% core: three macro arrangements compared at global route (run 08), the chosen one reviewed on the requirements and the plan alone (findings F1 to F8 in `doc/design_review.rst`), then laid out (runs 09 and 10).
 - The flow to a GDS with seal ring and fill: floorplan, power grid, scan, clock trees, global and detailed routing, three ECO rounds on the routed database (func, shift, and a last func round), final views and GDS.
-- `signoff` on run 10 passes design, bench, coverage, mutants, gatesim (22 of 22), size, structure, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals, in every mode (func, mbist, shift) and corner.
-- Our own checks of what `signoff` does not measure pass on the final layout of run 10: floorplan, macro positions and keep-out, utilization, routing layers and keep-out routing, capture distance, TopMetal2 supply spacing, chain lengths, the scan shift simulation on the final netlist, the four-state reset check and the MBIST result per macro.
-- Hand-off views (`make views`) and integration notes (`doc/integration.rst`).
+- `signoff` on release 1.0 passes design, bench, coverage, mutants, gatesim (22 of 22), size, structure, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals, record and drc, in every mode (func, mbist, shift) and corner.
+- Our own checks of what `signoff` does not measure pass on the final layout of release 1.0: floorplan, macro positions and keep-out, utilization, routing layers and keep-out routing, capture distance, TopMetal2 supply spacing, chain lengths, the scan shift simulation on the final netlist, the four-state reset check and the MBIST result per macro.
+- Hand-off views (`make views`, built and read back in the release run) and integration notes (`doc/integration.rst`).
+- `make long-bench` passes in the release run: the 12 ms credit stall and the six MBIST fault runs, each failing on its broken copy.
 
 Open:
 
@@ -63,7 +65,7 @@ Open:
 Known limits, written down:
 
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
-- The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the build folders of runs 09 and 10 (N/A there); it passes in the project's own checkout.
+- The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout and in CI.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
   A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
 - Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
