@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 .PHONY: ci test model unit four-state bench early scan-check checks signoff final-checks
 
 # CI
-ci: model unit four-state bench flow-ci early scan-check
+ci: model unit four-state bench bench-random flow-ci early scan-check
 
 test: model unit four-state bench
 
@@ -35,6 +35,14 @@ four-state:
 # BENCH, MUTANTS AND COVERAGE THROUGH SIGNOFF
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/front
+
+# BENCH FROM RANDOM STARTS
+# Every run from three random starts, then on the bench whose rst_n has no asserting edge, where every run must fail.
+.PHONY: bench-random
+bench-random:
+	TB_BUILD=$(abspath $(BUILD_DIR))/tb TB_JOBS=$(THREADS) tb/run.sh --random-start
+	TB_BUILD=$(abspath $(BUILD_DIR))/tb TB_JOBS=$(THREADS) tb/run.sh --random-start \
+	    --break tests/cases/random_start_bad/reset_at_time_zero.patch
 
 # CONSTRAINTS ON THE PLACED DATABASE
 early: $(BUILD_DIR)/flow/3_place.odb

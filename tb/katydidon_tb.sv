@@ -7,7 +7,7 @@ module katydidon_tb;
     // PINS
     logic        clk = 1'b0;
     logic        bclk = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic [15:0] in_data = 16'd0;
     logic        in_valid = 1'b0;
     logic        in_start = 1'b0;
@@ -15,7 +15,7 @@ module katydidon_tb;
     logic        grant_credit = 1'b0;
     logic        grant_error = 1'b0;
     logic        spi_sclk = 1'b0;
-    logic        spi_cs_n = 1'b1;
+    logic        spi_cs_n = 1'b0;
     logic        spi_mosi = 1'b0;
     logic        test_mode = 1'b0;
     logic        scan_en = 1'b0;
@@ -88,9 +88,31 @@ module katydidon_tb;
         while (running) #(BCLK_HALF_NS) bclk = ~bclk;
     end
 
+    // POWER-UP RESET
+    // A simulated flop takes its asynchronous reset only on an edge, so from an unknown start rst_n falls after
+    // every reset synchronizer has clocked in the high level. This first pulse also clears the soft reset bits,
+    // which could hold a synchronizer low through it, so only the run's own reset reaches every flop, and the
+    // assertions wait for that one.
+    task automatic power_up_reset();
+        $assertoff;
+        #(100.0);
+        rst_n    = 1'b0;
+        spi_cs_n = 1'b1;
+        #(200.0);
+        rst_n = 1'b1;
+        #(100.0);
+        fork
+            begin
+                @(negedge rst_n);
+                #(1.0);
+                $asserton;
+            end
+        join_none
+    endtask
+
     // CHECK REPORTING
     int error_count;
-    bit rst_n_released;
+    bit rst_n_released = 1'b0;
 
     function automatic void bench_error(input string message);
         error_count++;
@@ -136,7 +158,7 @@ module katydidon_tb;
         frm_index = -1;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         $display("run %s, clk period %0.3f ns", test_name, clk_period_ns);
-        #(2.0);
+        power_up_reset();
         tick_ns = 4.0 * clk_period_ns;
         early_tolerance_ns = tick_ns + 4.0 * 2.0 * BCLK_HALF_NS;
 
