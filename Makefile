@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 .PHONY: ci test model unit four-state bench early scan-check checks signoff final-checks
 
 # CI
-ci: model unit four-state bench bench-random flow-ci early scan-check
+ci: model unit four-state bench bench-random eco-ci flow-ci early scan-check
 
 test: model unit four-state bench
 
@@ -57,12 +57,22 @@ scan-check: $(BUILD_DIR)/flow/3_place.odb
 	@echo "scan-check: the report fails on its bad case"
 
 # FULL SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: $(BUILD_DIR)/flow/final.gds
+# Release 1.0 and its ECO 1 (release 1.1) are signed off side by side, six threads each, with the
+# long bench beside them. Every check runs even when an earlier one fails, and the target fails if
+# any did.
+signoff: $(BUILD_DIR)/flow/final.gds $(BUILD_DIR)/eco/flow/final.gds
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff/katydidon || status=1; \
+	( $(MAKE) long-bench > $(BUILD_DIR)/long_bench.log 2>&1; echo $$? > $(BUILD_DIR)/long_bench.status ) & \
+	( signoff run $(CONFIG) -j 6 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/signoff_release.status ) & \
+	$(MAKE) eco-signoff THREADS=6 || status=1; \
+	wait; \
+	cat $(BUILD_DIR)/signoff_release.log; \
+	test "$$(cat $(BUILD_DIR)/signoff_release.status)" = 0 || status=1; \
 	$(MAKE) final-checks || status=1; \
-	$(MAKE) long-bench || status=1; \
+	$(MAKE) eco-final-checks || status=1; \
+	cat $(BUILD_DIR)/long_bench.log; \
+	test "$$(cat $(BUILD_DIR)/long_bench.status)" = 0 || status=1; \
 	exit $$status
 
 # PROJECT CHECKS ON THE FINAL LAYOUT
@@ -105,3 +115,4 @@ long-bench:
 -include Makefile.backend
 -include Makefile.views
 -include Makefile.doc
+-include Makefile.eco

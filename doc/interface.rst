@@ -8,6 +8,10 @@ Software reaches the control registers and the per-circuit parameter table over 
 The source rules that we follow are those of the ATM Forum Traffic Management Specification 4.0, section 5.10.
 The rate format, the rate arithmetic and the spacing are defined in the design plan (sections Rate arithmetic and Spacing and arrival) and are not repeated here.
 
+This document describes release 1.1.
+Release 1.1 adds the wheel lag interrupt (LAG_LIMIT and bit 4 of IRQ_STATUS and IRQ_ENABLE) to release 1.0.
+In release 1.0, address 0x16 and those two bits read 0 and ignore writes.
+
 
 Pads
 ----
@@ -388,6 +392,7 @@ A decision is made at most once per frame of four ``clk`` cycles, and the wheel 
 For a circuit with spacing S units (32 units per tick), the wheel time between decisions k and k+n of that circuit advances by at least (n S - 31) / 32 ticks (with 512 slots of two ticks, (n S - 63) / 32).
 At the pads the grant FIFO can release up to 8 grants back to back after a credit stall.
 The granted rate of a circuit falls short of its ACR only by the lateness of its decisions, which WHEEL_LAG reports.
+A lag above LAG_LIMIT sets IRQ_STATUS[4] (release 1.1), so software learns of an overbooked wheel without polling.
 
 The highest paced rate is one cell per tick, 25.75 M cells/s.
 The lowest paced rate is 98.6 cells/s, at the spacing cap of the design plan.
@@ -607,12 +612,12 @@ Every register is reset by ``rst_n`` only and keeps its value through both soft 
      - IRQ_STATUS
      - RW1C
      - 0x0000
-     - [0] CRC error, [1] malformed message, [2] grant error, [3] MBIST done
+     - [0] CRC error, [1] malformed message, [2] grant error, [3] MBIST done, [4] wheel lag above LAG_LIMIT (release 1.1)
    * - 0x04
      - IRQ_ENABLE
      - RW
      - 0x0000
-     - [3:0] enables for the IRQ_STATUS bits
+     - [4:0] enables for the IRQ_STATUS bits ([4] from release 1.1)
    * - 0x05
      - CRM
      - RW
@@ -668,6 +673,11 @@ Every register is reset by ``rst_n`` only and keeps its value through both soft 
      - RW
      - 0x0000
      - [9:0] largest lag seen; a write of any value clears it, and it then follows the lag from the next cycle
+   * - 0x16
+     - LAG_LIMIT
+     - RW
+     - 0x03FF
+     - [9:0] wheel lag limit for IRQ_STATUS[4] (release 1.1)
    * - 0x18
      - MBIST_CONTROL
      - W
@@ -712,6 +722,11 @@ Interrupt
 ``irq`` is high while any IRQ_STATUS bit is set with its IRQ_ENABLE bit.
 An IRQ_STATUS bit is set by its event and cleared by writing 1 to it.
 When an event and a clear meet in one cycle, the bit stays set.
+
+The event of IRQ_STATUS[4] is a level: the bit is set in every ``clk`` cycle in which WHEEL_LAG is greater than LAG_LIMIT.
+A clear while the lag stays above the limit is therefore followed by a set in the next cycle.
+A lag equal to the limit does not set it.
+WHEEL_LAG saturates at 0x3FF, so at the reset value of LAG_LIMIT the bit is never set, and software written for release 1.0 sees no difference.
 ``irq`` leaves through a ``bclk`` register and follows a change of IRQ_STATUS within 4 ``bclk`` cycles.
 It is low while ``rst_n`` is low or the port soft reset is held.
 

@@ -293,6 +293,21 @@ class WheelTest(unittest.TestCase):
         self.assertGreater(min(errors.values()), -0.03)
         self.assertLess(self.full.lag_max, 64)
 
+    def test_lag_interrupt(self):
+        self.assertFalse(self.full.lag_interrupt)
+        probe = started_wheel(mixed_rates(1024, 22.6e6), crm_limit=255)
+        probe.run(5_000)
+        probe.lag_max = 0
+        probe.lag_limit = 0
+        probe.run(5_000)
+        self.assertGreater(probe.lag_max, 0)
+        self.assertTrue(probe.lag_interrupt)
+        probe.lag_interrupt = False
+        probe.lag_limit = probe.lag_max
+        probe.lag_max = 0
+        probe.run(1_000)
+        self.assertEqual(probe.lag_interrupt, probe.lag_max > probe.lag_limit)
+
     def test_wrong_rate_rejected(self):
         wrong = [spacing * 21 // 20 for spacing in self.full.pipeline.spacing]
         self.assertGreater(max(rate_errors(self.full.grants, wrong, 5_000).values()), 0.04)

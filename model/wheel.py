@@ -12,6 +12,7 @@ HALF_RANGE = 1 << 23
 TICK_MASK = TIME_MASK >> 5
 TICK_HALF_RANGE = HALF_RANGE >> 5
 LEAD_LIMIT = 256
+LAG_LIMIT_RESET = 0x3FF   # WHEEL_LAG saturates here, so the reset limit never raises IRQ_STATUS[4]
 FRM_QUEUE_DEPTH = 4
 FRM_SEND_EIGHTHS = 103
 COUNT_MAX = 255
@@ -72,6 +73,8 @@ class Wheel:
         self.pointer = 0
         self.lag = 0
         self.lag_max = 0
+        self.lag_limit = LAG_LIMIT_RESET
+        self.lag_interrupt = False
         self.frm_queue = 0
         self.frm_busy = 0
         self.frm_deferred = 0
@@ -228,6 +231,8 @@ class Wheel:
         self._find_next()
         self.lag = self.wheel_time - self.pointer
         self.lag_max = max(self.lag_max, self.lag)
+        if min(self.lag, LAG_LIMIT_RESET) > self.lag_limit:
+            self.lag_interrupt = True
 
         waiting = False
         if self.handbacks:

@@ -5,6 +5,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
+# Optional: a file of cells (name, master and box in um, one a line) to mark and zoom to.
+marked_path = sys.argv[3] if len(sys.argv) > 3 else None
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
@@ -51,4 +53,26 @@ for properties in view.each_layer():
         properties.fill_color = 0xd04040
         properties.dither_pattern = 9
 view.zoom_fit()
+
+# MARKED CELLS
+if marked_path:
+    top = layout.top_cell()
+    marked = layout.layer(db.LayerInfo(1000, 0, "MARKED"))
+    area = db.DBox()
+    with open(marked_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 6:
+                box = db.DBox(*(float(value) for value in fields[2:]))
+                top.shapes(marked).insert(box)
+                area += box
+    if area.empty():
+        sys.exit(f"no cell to mark in {marked_path}")
+    view.add_missing_layers()
+    for properties in view.each_layer():
+        if "MARKED" in properties.source:
+            properties.frame_color = 0xe00000
+            properties.fill_color = 0xff3030
+            properties.dither_pattern = 0
+    view.zoom_box(area.enlarged(40.0, 40.0))
 view.save_image(png_path, 1600, 1600)
