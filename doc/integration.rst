@@ -244,9 +244,10 @@ VDD and VSS reach the core through a core ring, one 10 um line of each net on To
 Straps 5 um wide at a 75.6 um pitch run vertically on TopMetal1 and horizontally on TopMetal2 from ring to ring, and Metal5 straps join the macros' supply pins.
 
 The static IR drop limit is 3% per rail, all of it owned by this one flat level.
-The whole sign-off run on the layout of run 10 (commit e8256f7) measured 26.12 mW from the workload's activity, of which 8.3 mW is drawn in the core (3.5 mW in the clock trees, 2.4 mW in the macros) and 17.8 mW in the output pads driving their 10 pF loads.
-The worst static IR drop was 0.85 mV (0.070%) on the core rails.
-These figures come from the run record "Sign-off at the 1,935.36 um core", section Sign-off, and change with every new layout.
+Over the workload's traffic window, the whole sign-off run of release 1.0's layout (commit cd4df4a) measured 55.21 mW, of which 20.2 mW is drawn in the core (10.8 mW in the clock trees, 5.4 mW in the macros) and 30.6 mW in the output pads driving their 10 pF loads.
+The worst static IR drop was 2.58 mV (0.215%) on the core rails.
+These figures come from the run record "ECO 1: the wheel lag interrupt", section Power over the workload window, and change with every new layout.
+An earlier figure of 26.12 mW was an average over an activity run that was two thirds idle after the workload, and understated the workload's power.
 
 Test
 ----
@@ -254,7 +255,7 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop, and the 3,864 scan flops form eight chains that shift on the clk pad.
+Every flop is a scan flop, and the 3,876 scan flops of release 1.1 form eight chains that shift on the clk pad.
 The pads are held as follows in shift.
 
 .. list-table::
@@ -289,9 +290,10 @@ The pads are held as follows in shift.
    * - 0 to 7 (chain k)
      - ``in_data[k]``
      - ``frm_data[k]``, through ``g_scan_out[k].u_scan_mux``
-     - 483 each
+     - 483 each, but chain 4 in release 1.1: 495
 
-A chain changes clock tree only through a lockup latch, which adds no shift cycle, so a bit driven on ``in_data[k]`` leaves ``frm_data[k]`` 483 clk cycles later.
+The twelve registers that release 1.1 adds (LAG_LIMIT, IRQ_STATUS[4], IRQ_ENABLE[4]) sit in chain 4 after ``u_core.u_regs.command_data[1]``.
+A chain changes clock tree only through a lockup latch, which adds no shift cycle, so a bit driven on ``in_data[k]`` leaves ``frm_data[k]`` as many clk cycles later as the chain has flops.
 The shift simulation on the final netlist checks exactly that for every chain.
 The element order of every chain is written by the scan stitch into its chain description (Katydidon-ABR scan chains, section Chain description).
 The shift-mode constraints leave scan_en free, so capture between the clk, bclk and sclk trees is timed as well as shift.
@@ -401,7 +403,9 @@ Their core pins (``padres``) are open today and will be joined to the monitor wh
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database and the outputs of the whole sign-off run, with no hand edits, and writes a manifest beside them.
+``make views`` builds the hand-off views of the current release, 1.1, from the ECO's final database and the outputs of its whole sign-off run, with no hand edits, into ``build/eco/views``, and writes a manifest beside them.
+``make layout-views`` writes release 1.0's views into ``build/views`` in the same way.
+Release 1.1 changes no pad, pin, macro, row or power strap of release 1.0, so the die, pad and keep-out tables of these notes hold for both.
 The manifest gives each file with its size and sha256, the git commit of the tree, and the database and sign-off run that it came from.
 Each view is read back by a tool before the target passes.
 
@@ -430,7 +434,7 @@ Open items
 ----------
 
 The chip is not signed off.
-The whole sign-off run ends open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
+The whole sign-off runs of release 1.0 and of release 1.1 each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
 The check counts the 65 port nets, which end on the bond pads' TopMetal2, as signal routing above Metal5.
 Every port of a padded die ends on its bond pad, so the design cannot change this, and our own routing check stands in for it.
 

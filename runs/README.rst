@@ -133,3 +133,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc); lvs pass
      - 28,830 placed, 52.6%
      - 27d27a6
+   * - 13 ECO 1, wheel lag interrupt on release 1.0's routed database
+     - GDS, whole sign-off of ECO 1 and of release 1.0 with --record
+     - +0.049 (signoff, func and mbist slow), unchanged from release 1.0
+     - 0
+     - +0.047 (signoff, shift fast), unchanged
+     - not reported by the incremental route
+     - 0 (router, signoff drc); lvs pass
+     - 28,953 placed (123 added, 0 moved), 52.6%
+     - cd4df4a
