@@ -15,3 +15,19 @@ katydidon,setup_slack_ns,0.048535
 katydidon,synth_cells,23202
 katydidon,timed_endpoints,39895
 katydidon,wire_length_um,2.13804e+06
+katydidon_eco1,bench_cycles_per_1000_decisions,4000
+katydidon_eco1,bench_traffic_end_ns,9.95934e+06
+katydidon_eco1,bench_traffic_start_ns,6.98428e+06
+katydidon_eco1,cell_area_um2,509387
+katydidon_eco1,core_area_um2,3.74562e+06
+katydidon_eco1,die_area_um2,7.08156e+06
+katydidon_eco1,excepted_endpoints,868
+katydidon_eco1,exceptions,10
+katydidon_eco1,hold_slack_ns,0.04651
+katydidon_eco1,max_delays_ns,9.7
+katydidon_eco1,period_ns,9.708
+katydidon_eco1,power_mw,55.2961
+katydidon_eco1,setup_slack_ns,0.048537
+katydidon_eco1,synth_cells,23283
+katydidon_eco1,timed_endpoints,40015
+katydidon_eco1,wire_length_um,2.14843e+06
