@@ -141,7 +141,7 @@ The same check on release 1.0's unchanged layout with the new bench read 27.55 m
 Sign-off's activity run lasts 30 ms, and the workload's checks end at 9.97 ms, so two thirds of the activity comes from the idle state that the bench leaves behind.
 The macros drew 1.44 mW more, and the clearest difference in the activity is the read enable of ``u_arrival_ram`` port A, whose static probability over the run went from 0.023 to 0.69: with the power-up reset of run 12 the bench leaves it high in the idle tail.
 Neither figure measured the workload.
-``signoff/katydidon_design.toml`` now takes power over the workload's traffic window (``traffic_start_ns`` to ``traffic_end_ns``, 6.98 to 9.96 ms), for release 1.0 and ECO 1 alike.
+Both sign-off configurations now take power over the workload's traffic window (``traffic_start_ns`` to ``traffic_end_ns``, 6.98 to 9.96 ms), for release 1.0 and ECO 1 alike.
 On release 1.0 that gives 55.21 mW (20.2 mW in the core, 30.6 mW in the output pads) and an IR drop of 2.58 mV (0.215%), still far under the 3% limit.
 Release 1.0's figures in ``runs/signoff.csv`` were recorded again on this window (below); the README's and the integration notes' earlier 26.12 mW was an average over mostly idle time.
 
