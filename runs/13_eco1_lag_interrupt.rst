@@ -46,6 +46,9 @@ Layout stage
 The release's final and GDS stages then run unchanged in the copy on the ECO's database.
 The stage took 6.2 minutes on 8 threads.
 
+``runs/13_route.png`` shows the whole layout, and ``runs/13_eco_area.png`` the ECO's area with its 123 cells marked in red (``flow/scripts/layout_image.py`` with the stage's cell list).
+The stage's reports and the verdict lines of both sign-off runs are in ``runs/13_reports/``.
+
 What changed
 ------------
 
@@ -70,7 +73,7 @@ From the sign-off ``frozen`` check against release 1.0's final database, and our
      - 0
      - 0
    * - nets rerouted
-     - 386 (``frozen``); our stage destroyed the wires of 192
+     - 398 (``frozen``); our stage destroyed the wires of 192, and the router moved others beside them
      -
    * - clock tree
      - 12 new sinks on 6 leaves of the register file's subtree, listed under ``frozen.except``; no tree buffer added, moved or resized
@@ -86,6 +89,9 @@ From the sign-off ``frozen`` check against release 1.0's final database, and our
      -
 
 The outline, the pins and their order, the ports, every placed cell of the release and every clock tree buffer are unchanged (``frozen``: outline, pins, pin_order, ports, placement and clock_tree pass).
+The ``except`` list of ``signoff/katydidon_eco1.toml`` names only the twelve new registers, as new sinks of the clock tree.
+A first list also named the patch's gates, the repair buffers, the diodes and the fill cells; ``frozen`` failed it, since a name that matches no change is an error, and an added cell is no change to the kept placement (it counts under ``cells_added``).
+No cell was removed, so none is listed.
 
 New clock sinks
 ---------------
@@ -148,7 +154,33 @@ Release 1.0's figures in ``runs/signoff.csv`` were recorded again on this window
 Sign-off
 --------
 
-Not yet run in full at the time of writing.
+Both configurations then ran whole with ``--record`` on the development build: release 1.0 from the checkout (commit 061b790's files), ECO 1 from its patched copy.
+ECO 1's run took 74 minutes beside release 1.0's on a machine shared with other runs:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed      (99.07% of lines, 98.38% of branches)
+   PASS  mutants      2 of 2 items passed      (27 of 30, 19 of 20)
+   PASS  slack        63 of 63 items passed
+   OPEN  routing      5 of 6 items passed      (top_layer, the 'tool:' row)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          27 of 27 items passed
+   PASS  goals        4 of 4 items passed      (cells_moved 0, cells_added 123 of at most 288)
+   SIGNOFF OPEN katydidon_eco1 (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+
+Every other check passes too: design, size, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, clocks, electrical, sdc, constrained and exceptions.
+Setup slack is +0.0485 ns and hold slack +0.0465 ns, as on release 1.0; power 55.30 mW over the workload window, IR drop 2.59 mV (0.216%).
+Lock is not applicable in the patched copy, which has no lock folder beside it; the checkout's own runs compare it.
+
+Release 1.0's run ended ``SIGNOFF OPEN katydidon (not signed off): 28 passed; open: routing``, with lock passing, and wrote its figures again, power being the only one that moved beyond 2% (26.12 to 55.21 mW, above).
+
+``make eco-final-checks`` then passed on the ECO's database: floorplan (utilization 52.6%, macros at their planned positions, keep-out), routing layers, capture distance, the scan report (chain 4 of 495, the others 483), the scan shift simulation on the ECO's netlist, the four-state check on the patched RTL, and MBIST PASS for every macro in the four gatesim mbist runs on the ECO's netlist.
+``make views`` built and read back every view of the ECO's database.
 
 Not run or not covered
 ----------------------

@@ -142,3 +142,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (router, signoff drc); lvs pass
      - 28,953 placed (123 added, 0 moved), 52.6%
      - cd4df4a
+   * - 14 release 1.1 from a clean clone
+     - GDS of release 1.0 and ECO 1, make signoff and make views
+     - +0.049 (signoff, func and mbist slow), both releases
+     - 0
+     - +0.047 (signoff, shift fast), both releases
+     - 0 (release 1.0); not reported by the ECO's incremental route
+     - 0 (signoff drc); lvs pass, both releases
+     - 28,953 placed (release 1.0: 28,830), 52.6%
+     - 2987128

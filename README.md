@@ -7,30 +7,53 @@ The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macro
 
 ![routed layout](runs/layout_small.png)
 
-**Release 1.1 is commit RELEASE_COMMIT.**
+**Release 1.1 is commit 2987128.**
 It is release 1.0 (commit 27d27a6) with one functional change made as an ECO on release 1.0's routed database: a wheel lag interrupt (LAG_LIMIT at 0x16 and bit 4 of IRQ_STATUS and IRQ_ENABLE, in the interface specification).
-From a clean clone of RELEASE_COMMIT with an empty build folder, `make signoff` and `make views` ran end to end in RELEASE_MINUTES minutes (`runs/14_release_1_1.rst`); that run rebuilds release 1.0 from its frozen RTL and scripts, makes the ECO on it and signs off both.
+From a clean clone of 2987128 with an empty build folder, `make signoff` and `make views` ran end to end in 115 minutes (`runs/14_release_1_1.rst`); that run rebuilds release 1.0 from its frozen RTL and scripts, makes the ECO on it and signs off both.
 The chip is **not signed off**: both whole sign-off runs end SIGNOFF OPEN, each with one open item, `routing:top_layer`, a 'tool:' row (below).
 
 What changed from release 1.0:
 
 - RTL and bench: `eco/rtl.patch` (the register file) and `eco/bench.patch` (the twelfth bench run, `lag_irq`, and the release 1.0 register checks brought to 1.1), applied by `make` to a copy in `build/eco/src`.
-- Layout: 123 cells added beside the register file (102 patch gates, 12 scan flops on the register file's existing clock leaves and in scan chain 4, 9 buffers), none of release 1.0's cells moved, resized or removed; 386 nets rerouted; macros, pads, pins, rows, power grid and clock tree buffers unchanged (`runs/13_eco1_lag_interrupt.rst`).
+- Layout: 123 cells added beside the register file (102 patch gates, 12 scan flops on the register file's existing clock leaves and in scan chain 4, 9 buffers), none of release 1.0's cells moved, resized or removed; 398 nets rerouted; macros, pads, pins, rows, power grid and clock tree buffers unchanged (`runs/13_eco1_lag_interrupt.rst`).
 - Timing: the worst slack of every mode and corner is that of release 1.0; the endpoints that the ECO slowed by more than 20 ps keep 4.31 ns of setup slack and 0.46 ns of hold slack or more.
 - Sign-off configuration: `signoff/katydidon_eco1.toml`, with the same locked limits, a `[frozen]` table on release 1.0's final database and its own goals (no cell moved, at most 288 cells added).
 - Both releases' power is now taken over the workload's traffic window; the 26.12 mW given for release 1.0 before was an average over an activity run that was two thirds idle.
 
 ## Targets and results
 
-Release 1.1 (ECO 1), from its whole sign-off run in the release run (verdict lines in `runs/14_reports/`):
+Release 1.1 (ECO 1), from its whole sign-off run in the release run of commit 2987128 (verdict lines in `runs/14_reports/`), equal to the development run of run 13:
 
-RELEASE_TABLE
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow), as in release 1.0; shift +0.955 | release 1.1, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | release 1.1, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 91 ps at worst; new clock sinks 46 ps at slow | release 1.1, `signoff` electrical and clocks, `make eco-clock-sinks` |
+| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | release 1.1, `signoff` bench, workload |
+| size | about 31,000 placed cells | 21,334 logic cells after synthesis, 28,953 placed without fill | release 1.1, `signoff` size and placement |
+| ECO | no cell of release 1.0 moved; at most 288 cells added | 0 moved, 0 removed, 0 resized, 123 added, 398 nets rerouted | release 1.1, `signoff` frozen and goals |
+| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | release 1.1, `make eco-final-checks` |
+| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | release 1.1, `signoff` goals |
+| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | release 1.1 |
+| static IR drop | 3% per rail | 0.216% (2.59 mV) at 55.30 mW over the workload window (20.3 mW in the core, 30.6 mW in the output pads) | release 1.1, `signoff` power and ir |
+| routing | signals on Metal1 to Metal5 | router clean, no antenna violation; our routing check passes; `top_layer` counts the bond pads | release 1.1 |
+| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | release 1.1, `make eco-final-checks` |
+| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | release 1.1, `make eco-final-checks` |
+| scan | eight chains within 5% | seven chains of 483 flops and chain 4 of 495 (2.5% apart), 10 lockup latches; shift simulation passes on the final netlist | release 1.1, `make eco-final-checks` |
+| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes (with the extra rules); lvs: 27 of 27 | release 1.1, `signoff` drc and lvs |
 
 Per macro, on the final netlist and layout of release 1.1 (`flow/scripts/macro_table.py`, `runs/14_reports/macro_table_eco1.rst`):
 
-MACRO_TABLE
+| instance | master | MBIST through SPI | worst DOUT to capture flop |
+|---|---|---|---|
+| `u_core.u_arrival_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
+| `u_core.u_link_ram.u_macro` | RM_IHPSG13_1P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 18.8 um |
+| `u_core.u_param_ram.u_macro` | RM_IHPSG13_1P_1024x64_c2_bm_bist | PASS (4 of 4 runs) | 18.8 um |
+| `u_core.u_rate_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.2 um |
+| `u_core.u_slot_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
+| `u_core.u_spacing_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.7 um |
 
-Release 1.0 is still built by the same `make signoff`, from its frozen RTL and scripts, and its whole run in the release run gives RELEASE10_SUMMARY.
+Release 1.0 is still built by the same `make signoff`, from its frozen RTL and scripts; its whole run in the release run ends SIGNOFF OPEN with 28 checks passing and the same `top_layer` row open, and its layout is byte for byte that of release 1.0 (runs 10 and 11).
 Its figures are those of the table above but for: 28,830 placed cells; 21,252 logic cells after synthesis; power 55.21 mW and IR drop 0.215% (2.58 mV) over the workload window; eleven bench runs.
 `make layout-views` writes its hand-off views.
 
@@ -59,7 +82,8 @@ Open:
 Known limits, written down:
 
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
-- The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout and in CI.
+- The lock check has nothing to compare in a checkout that has no lock folder beside it, as in ECO 1's patched copy and the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout, in CI and in the release run of 1.1, which had the lock folder beside its clone.
+- CI passed on a clean clone of 2987128 in 34 minutes, beside the release run on the same machine; the sign-off bench is built twice (release 1.0 and ECO 1), which puts it above the 20 minutes aimed at.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
   A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
 - Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
