@@ -5,10 +5,10 @@ CONFIG := signoff/katydidon.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: ci test model unit four-state bench early scan-check checks signoff final-checks
+.PHONY: ci test model unit four-state lock bench early scan-check checks signoff final-checks
 
 # CI
-ci: model unit four-state bench bench-random eco-ci flow-ci early scan-check
+ci: model unit four-state lock bench-random eco2-ci flow-ci early scan-check
 
 test: model unit four-state bench
 
@@ -32,7 +32,12 @@ four-state:
 	TB_BUILD=$(abspath $(BUILD_DIR))/tb tb/four_state/run.sh
 	TB_BUILD=$(abspath $(BUILD_DIR))/tb tb/four_state/run.sh --break tests/cases/four_state_bad/miso_no_reset.patch
 
+# LOCKED FILES
+lock:
+	signoff run $(CONFIG) --only lock --out $(BUILD_DIR)/signoff/lock
+
 # BENCH, MUTANTS AND COVERAGE THROUGH SIGNOFF
+# CI runs them on the current release (make eco2-ci), and release 1.0's bench from random starts.
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/front
 
@@ -57,20 +62,22 @@ scan-check: $(BUILD_DIR)/flow/3_place.odb
 	@echo "scan-check: the report fails on its bad case"
 
 # FULL SIGN-OFF
-# Release 1.0 and its ECO 1 (release 1.1) are signed off side by side, six threads each, with the
-# long bench beside them. Every check runs even when an earlier one fails, and the target fails if
-# any did.
-signoff: $(BUILD_DIR)/flow/final.gds $(BUILD_DIR)/eco/flow/final.gds
+# Release 1.0, ECO 1 (release 1.1) and ECO 2 (release 1.2) are signed off side by side, five
+# threads each, with the long bench beside them. Our own checks then run on the current release,
+# ECO 2. Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: $(BUILD_DIR)/flow/final.gds $(BUILD_DIR)/eco/flow/final.gds $(BUILD_DIR)/eco2/flow/final.gds
 	status=0; \
 	( $(MAKE) long-bench > $(BUILD_DIR)/long_bench.log 2>&1; echo $$? > $(BUILD_DIR)/long_bench.status ) & \
-	( signoff run $(CONFIG) -j 6 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	( signoff run $(CONFIG) -j 5 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff_release.status ) & \
-	$(MAKE) eco-signoff THREADS=6 || status=1; \
+	( $(MAKE) eco-signoff THREADS=5 > $(BUILD_DIR)/signoff_eco1.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco1.status ) & \
+	$(MAKE) eco2-signoff THREADS=5 || status=1; \
 	wait; \
-	cat $(BUILD_DIR)/signoff_release.log; \
-	test "$$(cat $(BUILD_DIR)/signoff_release.status)" = 0 || status=1; \
-	$(MAKE) final-checks || status=1; \
-	$(MAKE) eco-final-checks || status=1; \
+	for run in release eco1; do \
+	    cat $(BUILD_DIR)/signoff_$$run.log; \
+	    test "$$(cat $(BUILD_DIR)/signoff_$$run.status)" = 0 || status=1; \
+	done; \
+	$(MAKE) eco2-final-checks || status=1; \
 	cat $(BUILD_DIR)/long_bench.log; \
 	test "$$(cat $(BUILD_DIR)/long_bench.status)" = 0 || status=1; \
 	exit $$status
@@ -116,3 +123,4 @@ long-bench:
 -include Makefile.views
 -include Makefile.doc
 -include Makefile.eco
+-include Makefile.eco2

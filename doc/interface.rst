@@ -8,9 +8,10 @@ Software reaches the control registers and the per-circuit parameter table over 
 The source rules that we follow are those of the ATM Forum Traffic Management Specification 4.0, section 5.10.
 The rate format, the rate arithmetic and the spacing are defined in the design plan (sections Rate arithmetic and Spacing and arrival) and are not repeated here.
 
-This document describes release 1.1.
+This document describes release 1.2.
 Release 1.1 adds the wheel lag interrupt (LAG_LIMIT and bit 4 of IRQ_STATUS and IRQ_ENABLE) to release 1.0.
 In release 1.0, address 0x16 and those two bits read 0 and ignore writes.
+Release 1.2 holds the grant outputs between grants (section Grant port); in releases 1.0 and 1.1 they return to zero in the ``bclk`` cycle after each grant.
 
 
 Pads
@@ -375,8 +376,12 @@ Grant port
 
 A grant is one ``bclk`` cycle with ``grant_valid`` high, ``grant_vc`` holding the circuit and ``grant_frm`` high when the cell is an FRM.
 ``grant_parity`` makes the 12 bits ``grant_vc``, ``grant_frm`` and ``grant_parity`` hold an odd number of ones.
-While ``grant_valid`` is low, ``grant_vc``, ``grant_frm`` and ``grant_parity`` are zero.
+While ``grant_valid`` is low, ``grant_vc``, ``grant_frm`` and ``grant_parity`` hold the values of the last grant (release 1.2).
+The SAR samples them only with ``grant_valid``.
+After any reset of the grant link (``rst_n``, the core soft reset or the port soft reset) they are zero until the first grant.
+In releases 1.0 and 1.1 they return to zero in the ``bclk`` cycle after each grant.
 Grants can come in consecutive cycles.
+The FRM port keeps its return to zero in every release.
 
 Every grant uses one grant credit, and one ``grant_credit`` pulse returns one.
 A grant that arrived with bad parity still uses its credit, and the SAR returns it as usual.

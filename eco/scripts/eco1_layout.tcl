@@ -597,7 +597,7 @@ proc release_congested_guides {} {
     puts "ECO: $count congested guides released"
 }
 
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
+global_route -end_incremental -verbose -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
 release_congested_guides
 detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
 

@@ -3,6 +3,7 @@ import sys
 import klayout.db as db
 
 in_path, out_path = sys.argv[1], sys.argv[2]
+front_end_path = sys.argv[3] if len(sys.argv) > 3 else None
 design = "katydidon"
 row_height = 3.78
 
@@ -85,13 +86,37 @@ outlines = blocks + cells + fill_cells
 # cells, so no cell is flattened and no device layer lands on a cell. Each 5 um tile holds a
 # 3.6 um Activ square crossed by a GatPoly bar with 0.25 um end caps, which the kit allows for
 # fill (GFil.j).
-device_area = inside - outlines.sized(um(1.5))
-device_area -= db.Region(top.shapes(layout.layer(*ACTIV))).sized(um(1.5))
+#
+# A metal-only ECO takes this fill from the layout that it changes (a third argument), so that no
+# base layer is drawn again.
 tile = fill_cell("katydidon_fill_activ", [
     (ACTIV_FILL, (0.7, 0.7, 4.3, 4.3)),
     (GATPOLY_FILL, (1.8, 0.45, 3.2, 4.55)),
 ])
-tiled_fill(device_area, tile, (0.7, 0.45, 4.3, 4.55), (5.0, 5.0))
+if front_end_path is None:
+    device_area = inside - outlines.sized(um(1.5))
+    device_area -= db.Region(top.shapes(layout.layer(*ACTIV))).sized(um(1.5))
+    tiled_fill(device_area, tile, (0.7, 0.45, 4.3, 4.55), (5.0, 5.0))
+else:
+    source = db.Layout()
+    source.read(front_end_path)
+    source_tile = source.cell(tile.name)
+    if source_tile is None or source.cell(design) is None:
+        sys.exit(f"error: no {tile.name} under {design} in {front_end_path}")
+    for layer in (ACTIV_FILL, GATPOLY_FILL):
+        theirs = sorted(str(shape.dbox) for shape in source_tile.shapes(source.layer(*layer)).each())
+        ours = sorted(str(shape.dbox) for shape in tile.shapes(layout.layer(*layer)).each())
+        if theirs != ours:
+            sys.exit(f"error: {tile.name} in {front_end_path} differs on {layer}: {theirs} against {ours}")
+    copied = 0
+    for instance in source.cell(design).each_inst():
+        if instance.cell_index == source_tile.cell_index():
+            array = instance.cell_inst.dup()
+            array.cell_index = tile.cell_index()
+            top.insert(array)
+            copied += 1
+    if copied == 0:
+        sys.exit(f"error: {front_end_path} holds no {tile.name} arrays")
 
 
 def metal_shapes(number):
