@@ -69,7 +69,7 @@ Ports
    * - ``grant_vc[9:0]``, ``grant_frm``, ``grant_valid``, ``grant_parity``
      - out
      - bclk
-     - one grant per cell, odd parity over the 12 bits
+     - one grant per cell, odd parity over the 12 bits; from release 1.2 the outputs hold the last grant while ``grant_valid`` is low
    * - ``grant_credit``, ``grant_error``
      - in
      - bclk
@@ -244,9 +244,34 @@ VDD and VSS reach the core through a core ring, one 10 um line of each net on To
 Straps 5 um wide at a 75.6 um pitch run vertically on TopMetal1 and horizontally on TopMetal2 from ring to ring, and Metal5 straps join the macros' supply pins.
 
 The static IR drop limit is 3% per rail, all of it owned by this one flat level.
-Over the workload's traffic window, the whole sign-off run of release 1.0's layout (commit cd4df4a) measured 55.21 mW, of which 20.2 mW is drawn in the core (10.8 mW in the clock trees, 5.4 mW in the macros) and 30.6 mW in the output pads driving their 10 pF loads.
-The worst static IR drop was 2.58 mV (0.215%) on the core rails.
-These figures come from the run record "ECO 1: the wheel lag interrupt", section Power over the workload window, and change with every new layout.
+Over the workload's traffic window, the whole sign-off run of release 1.2's layout (commit eafa9ed) measured 50.47 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - release 1.2
+   * - standard cells (of which clock trees)
+     - 19.35 mW (10.80)
+     - 19.32 mW (10.79)
+   * - SRAM macros
+     - 5.36 mW
+     - 5.36 mW
+   * - input pads
+     - 16.39 mW
+     - 16.39 mW
+   * - output pads, 10 pF each
+     - 14.19 mW
+     - 9.40 mW
+   * - total
+     - 55.30 mW
+     - 50.47 mW
+
+The grant outputs' hold between grants saves 4.8 mW, all but 0.03 mW of it in the twelve grant pads.
+Earlier notes gave 30.6 mW for the output pads of release 1.0; that figure was the input and output pads together.
+The worst static IR drop was 2.59 mV (0.216%) on the core rails.
+These figures come from the run record "ECO 2: grant outputs held between grants", sections Sign-off and Power, and change with every new layout.
 An earlier figure of 26.12 mW was an average over an activity run that was two thirds idle after the workload, and understated the workload's power.
 
 Test
@@ -403,9 +428,10 @@ Their core pins (``padres``) are open today and will be joined to the monitor wh
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the current release, 1.1, from the ECO's final database and the outputs of its whole sign-off run, with no hand edits, into ``build/eco/views``, and writes a manifest beside them.
-``make layout-views`` writes release 1.0's views into ``build/views`` in the same way.
-Release 1.1 changes no pad, pin, macro, row or power strap of release 1.0, so the die, pad and keep-out tables of these notes hold for both.
+``make views`` builds the hand-off views of the current release, 1.2, from ECO 2's final database and the outputs of its whole sign-off run, with no hand edits, into ``build/eco2/views``, and writes a manifest beside them.
+``make eco-views`` writes release 1.1's views into ``build/eco/views`` and ``make layout-views`` release 1.0's into ``build/views`` in the same way.
+Releases 1.1 and 1.2 change no pad, pin, macro, row or power strap of release 1.0, so the die, pad and keep-out tables of these notes hold for all three.
+Release 1.2 changes metal and via connections only, so its base layers (and the masks below Metal1) are those of release 1.1.
 The manifest gives each file with its size and sha256, the git commit of the tree, and the database and sign-off run that it came from.
 Each view is read back by a tool before the target passes.
 
@@ -434,7 +460,7 @@ Open items
 ----------
 
 The chip is not signed off.
-The whole sign-off runs of release 1.0 and of release 1.1 each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
+The whole sign-off runs of releases 1.0, 1.1 and 1.2 each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
 The check counts the 65 port nets, which end on the bond pads' TopMetal2, as signal routing above Metal5.
 Every port of a padded die ends on its bond pad, so the design cannot change this, and our own routing check stands in for it.
 

@@ -732,6 +732,7 @@ The event of IRQ_STATUS[4] is a level: the bit is set in every ``clk`` cycle in 
 A clear while the lag stays above the limit is therefore followed by a set in the next cycle.
 A lag equal to the limit does not set it.
 WHEEL_LAG saturates at 0x3FF, so at the reset value of LAG_LIMIT the bit is never set, and software written for release 1.0 sees no difference.
+In operation WHEEL_LAG never exceeds 256, since the wheel time holds while it is 256 ticks ahead of the pointer (design plan, section Scheduler), so a LAG_LIMIT of 256 or more never sets the bit.
 ``irq`` leaves through a ``bclk`` register and follows a change of IRQ_STATUS within 4 ``bclk`` cycles.
 It is low while ``rst_n`` is low or the port soft reset is held.
 

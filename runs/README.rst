@@ -138,7 +138,7 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - +0.049 (signoff, func and mbist slow), unchanged from release 1.0
      - 0
      - +0.047 (signoff, shift fast), unchanged
-     - not reported by the incremental route
+     - 0 in the incremental route's own table (demand of the rerouted nets only; read in run 15 with ``-verbose``)
      - 0 (router, signoff drc); lvs pass
      - 28,953 placed (123 added, 0 moved), 52.6%
      - cd4df4a
@@ -147,7 +147,16 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - +0.049 (signoff, func and mbist slow), both releases
      - 0
      - +0.047 (signoff, shift fast), both releases
-     - 0 (release 1.0); not reported by the ECO's incremental route
+     - 0 (release 1.0); ECO 1: 0 in the incremental route's own table (run 15)
      - 0 (signoff drc); lvs pass, both releases
      - 28,953 placed (release 1.0: 28,830), 52.6%
      - 2987128
+   * - 15 ECO 2, grant outputs held, metal only on release 1.1's routed database
+     - GDS, whole sign-off of ECO 2 with --record
+     - +0.049 (signoff, func and mbist slow), unchanged from release 1.1
+     - 0
+     - +0.047 (signoff, shift fast), unchanged
+     - 0 in the incremental route's own table (2 nets)
+     - 0 (router, signoff drc); lvs pass
+     - 28,953 placed (0 added, 0 moved), 52.6%
+     - eafa9ed

@@ -31,3 +31,19 @@ katydidon_eco1,setup_slack_ns,0.048537
 katydidon_eco1,synth_cells,23283
 katydidon_eco1,timed_endpoints,40015
 katydidon_eco1,wire_length_um,2.14843e+06
+katydidon_eco2,bench_cycles_per_1000_decisions,4000
+katydidon_eco2,bench_traffic_end_ns,9.95934e+06
+katydidon_eco2,bench_traffic_start_ns,6.98428e+06
+katydidon_eco2,cell_area_um2,509387
+katydidon_eco2,core_area_um2,3.74562e+06
+katydidon_eco2,die_area_um2,7.08156e+06
+katydidon_eco2,excepted_endpoints,868
+katydidon_eco2,exceptions,10
+katydidon_eco2,hold_slack_ns,0.046508
+katydidon_eco2,max_delays_ns,9.7
+katydidon_eco2,period_ns,9.708
+katydidon_eco2,power_mw,50.4706
+katydidon_eco2,setup_slack_ns,0.048537
+katydidon_eco2,synth_cells,23408
+katydidon_eco2,timed_endpoints,40015
+katydidon_eco2,wire_length_um,2.1484e+06
