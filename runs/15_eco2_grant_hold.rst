@@ -46,7 +46,7 @@ The table's demand counts only the nets that the incremental route rerouted, so 
 
 The release's final stage then runs in the copy on the ECO's database.
 The GDS stage streams the DEF and adds the seal ring as for the releases, copies the Activ and GatPoly fill from release 1.1's GDS (``flow/scripts/gds_fill.py`` with a third argument) instead of drawing it, and fills the metals again around the new wires.
-Release 1.0's and 1.1's GDS files built with the changed script are byte for byte those built before it.
+Release 1.0's and 1.1's GDS stages call the script with two arguments, which draws the fill as before; the release run of run 16 rebuilt both from an empty build folder with it, and both passed drc again.
 
 ``runs/15_route.png`` shows the whole layout, and ``runs/15_eco_area.png`` the edit's area with its four cells marked in red: the clock gate (top right), the NOR that drives ``pop`` (left), and below them the ``grant_valid`` register and the NAND left unloaded.
 
@@ -274,6 +274,7 @@ The patch also adds to ``lag_irq`` the two cases that release 1.1's bench listed
 The bench's simulated time went from 16.1 to 17.2 s (``lag_irq`` 0.98 to 2.40 s).
 Every run also passes from three random starts.
 The bench patch was written from the interface specification by a different author than the RTL patch.
+The reference model gives grants as a sequence of decisions and does not model the port's pin levels, so it has no change.
 
 Not done
 --------

@@ -160,3 +160,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (router, signoff drc); lvs pass
      - 28,953 placed (0 added, 0 moved), 52.6%
      - eafa9ed
+   * - 16 release 1.2 from a clean clone
+     - GDS of release 1.0, ECO 1 and ECO 2, make signoff and make views
+     - +0.049 (signoff, func and mbist slow), all three releases
+     - 0
+     - +0.047 (signoff, shift fast), all three releases
+     - 0 (release 1.0); ECOs: 0 in the incremental route's own table
+     - 0 (signoff drc); lvs pass, all three releases
+     - 28,953 placed (release 1.0: 28,830), 52.6%
+     - 2a96dc8
