@@ -103,3 +103,4 @@ Not run
 - Release 1.0's and 1.1's views (``make layout-views``, ``make eco-views``) were not written in this run; ``make views`` writes release 1.2's.
 - ``make final-checks`` and ``make eco-final-checks`` (our checks on releases 1.0 and 1.1) are no longer part of ``make signoff``; they passed on the same databases in run 14.
 - ``make eco2-grant-power`` is not part of ``make signoff``; its counts come from the development build (run 15).
+- CI was not measured on an otherwise idle machine. It passed on clean clones of 2a96dc8 twice: in 2,983 s beside this release run's layout stages, and in 2,957 s beside its last hour, of which ECO 2's sign-off step (design, bench, coverage, mutants) took 2,726 s.

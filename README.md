@@ -87,7 +87,9 @@ Known limits, written down:
 
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
 - The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the ECOs' patched copies and the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout, in CI and in the release runs, which had the lock folder beside their clones.
-- CI_SENTENCE
+- CI builds one sign-off bench, the current release's: `signoff run --only design,bench,coverage,mutants` of ECO 2 in its patched copy. Release 1.0's and ECO 1's sign-off benches are no longer in it, and release 1.0's bench runs there from three random starts instead.
+  On a clean clone of 2a96dc8, `make ci` passed in 2,957 s (49 minutes), started beside the last hour of the release run (load average about 5 on 15 cores, falling to 1 for its last 20 minutes). ECO 2's sign-off step took 2,726 s of it (bench and coverage 1,705 s, then the mutants, whose build compiles one large C++ file on one core for about 20 minutes); everything else took 231 s.
+  It was not measured on an otherwise idle machine, and it stays well above the 20 minutes aimed at.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
   A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
 - Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
@@ -128,7 +130,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 2) on its patched copy with the bad cases of the slack comparison and of the grant transition count, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
-CI_TIME_SENTENCE
+On a clean clone it took 49 minutes, 45 of them in ECO 2's sign-off step (see Known limits).
 
 `make final gds` continues from the placed database to release 1.0's routed database and the GDS with seal ring and fill.
 `make eco-gds` makes ECO 1 on it in `build/eco/` (the patched copy, its synthesis, the netlist patch, the layout stage, and the release's final and GDS stages on the ECO's database), and `make eco2-gds` makes ECO 2 on ECO 1's database in `build/eco2/` (the copy with both ECOs' patches, its synthesis for `equiv`, the edit and reroute, the release's final stage, and a GDS whose Activ and GatPoly fill is copied from release 1.1's).
