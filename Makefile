@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 .PHONY: ci test model unit four-state lock bench early scan-check checks signoff final-checks
 
 # CI
-ci: model unit four-state lock bench-random eco2-ci flow-ci early scan-check
+ci: model unit four-state lock bench-random eco2-ci g110-ci flow-ci early scan-check
 
 test: model unit four-state bench
 
@@ -62,22 +62,29 @@ scan-check: $(BUILD_DIR)/flow/3_place.odb
 	@echo "scan-check: the report fails on its bad case"
 
 # FULL SIGN-OFF
-# Release 1.0, ECO 1 (release 1.1) and ECO 2 (release 1.2) are signed off side by side, five
-# threads each, with the long bench beside them. Our own checks then run on the current release,
-# ECO 2. Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: $(BUILD_DIR)/flow/final.gds $(BUILD_DIR)/eco/flow/final.gds $(BUILD_DIR)/eco2/flow/final.gds
+# The three releases' layouts (one chain, each ECO on the one before) and the 110 MHz grade's are
+# built side by side at 8 and $(G110_THREADS) threads. The four configurations are then signed off side by
+# side, with the long bench beside them. Our own checks then run on release 1.2 (ECO 2) and on the
+# grade. Every check runs even when an earlier one fails, and the target fails if any did.
+.PHONY: layouts
+layouts:
+	$(MAKE) -j 2 $(BUILD_DIR)/eco2/flow/final.gds $(G110_FLOW)/final.gds NUM_CORES=8
+
+signoff: layouts
 	status=0; \
 	( $(MAKE) long-bench > $(BUILD_DIR)/long_bench.log 2>&1; echo $$? > $(BUILD_DIR)/long_bench.status ) & \
-	( signoff run $(CONFIG) -j 5 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
+	( signoff run $(CONFIG) -j 3 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff_release.status ) & \
-	( $(MAKE) eco-signoff THREADS=5 > $(BUILD_DIR)/signoff_eco1.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco1.status ) & \
-	$(MAKE) eco2-signoff THREADS=5 || status=1; \
+	( $(MAKE) eco-signoff THREADS=3 > $(BUILD_DIR)/signoff_eco1.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco1.status ) & \
+	( $(MAKE) eco2-signoff THREADS=3 > $(BUILD_DIR)/signoff_eco2.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco2.status ) & \
+	$(MAKE) g110-signoff THREADS=5 || status=1; \
 	wait; \
-	for run in release eco1; do \
+	for run in release eco1 eco2; do \
 	    cat $(BUILD_DIR)/signoff_$$run.log; \
 	    test "$$(cat $(BUILD_DIR)/signoff_$$run.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) eco2-final-checks || status=1; \
+	$(MAKE) g110-final-checks || status=1; \
 	cat $(BUILD_DIR)/long_bench.log; \
 	test "$$(cat $(BUILD_DIR)/long_bench.status)" = 0 || status=1; \
 	exit $$status
@@ -124,3 +131,4 @@ long-bench:
 -include Makefile.doc
 -include Makefile.eco
 -include Makefile.eco2
+-include Makefile.g110

@@ -1,6 +1,6 @@
-# ECO 1 (release 1.1): the wheel lag interrupt, patched into the routed database of release 1.0.
-# It runs from the patched copy that make writes (build/eco/src), where build/ leads to the ECO's
-# build folder and build/release/ to the release 1.0 flow folder.
+# ECO 2 (release 1.2): the grant outputs held between grants, a metal-only edit of the routed database
+# of release 1.1. It runs from the patched copy that make writes (build/eco2/src), where build/ leads to
+# ECO 2's build folder and build/release/ to ECO 1's flow folder, whose final database is release 1.1's.
 include = "signoff/katydidon.limits.toml"
 name = "katydidon_eco2"
 design = "design.json"

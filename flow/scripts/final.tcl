@@ -114,16 +114,23 @@ if {[file exists $drc_file]} {
     close $channel
 }
 
-# Overflow of the last global route, from its congestion table.
+# Overflow of the last global route, from its congestion table. An ECO's incremental route counts
+# only the nets that it rerouted, and the summary says so.
 set overflow unknown
-if {[file exists $build/logs/5_1_grt.log]} {
-    set channel [open $build/logs/5_1_grt.log]
+set routed_nets {}
+foreach log [concat [glob -nocomplain $build/logs/5_1_grt.log] [lsort [glob -nocomplain $build/logs/eco*_route.log]]] {
+    set channel [open $log]
     foreach line [split [read $channel] \n] {
         if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
             set overflow $total
+            set overflow_log [file tail $log]
         }
+        regexp {GRT-0014\] Routed nets: (\d+)} $line -> routed_nets
     }
     close $channel
+}
+if {$overflow ne "unknown" && [string match eco* $overflow_log]} {
+    set overflow "$overflow (incremental route of the $routed_nets rerouted nets, $overflow_log)"
 }
 
 set figures [open $reports/final_summary.txt w]
