@@ -265,6 +265,36 @@ Clock trees
 - The ``clock_gate`` cells are leaves of their tree, and the tree is balanced through them.
 - In shift mode every flop runs on clk through the two ``clock_mux`` cells, and a chain that crosses from one tree to another gets a lockup latch.
 
+110 MHz grade
+~~~~~~~~~~~~~
+
+Katydidon-ABR-110 (release 1.3) is the same RTL, floorplan and pad ring with clk at 9.090 ns in func and mbist.
+shift stays at 40 ns, and bclk, sclk and the board budgets do not change.
+The latencies stay in cycles, so a decision every four cycles gives 27.5 M decisions/s (22% above the OC-192 payload rate), and a checked BRM payload reaches its spacing within 14 cycles (127.3 ns).
+The crossings and rst_n are bounded to one period of the grade (9.09 ns).
+
+A tick is 36.36 ns in the grade, so the spacing table is built for 880,000,000 units/s instead of 824,000,000 (S = ceil(880,000,000 * 512 / V)).
+With the 103 MHz table a circuit would be paced 6.8% above its ACR.
+The cap stays at 8,355,840 units, which is 261,120 ticks or 9.50 ms, so the lowest paced rate becomes 105.3 cells/s.
+
+The margins of the macro branch change only where the period enters:
+
+- A read has 9.090 - 0.3 = 8.79 ns at the slow corner.
+  Clock to DOUT takes 7.85 ns with the derate and the capture flop's setup 0.37 ns, so the path keeps about 0.57 ns with no advance, against about 1.2 ns at 9.708 ns.
+- The advance of 0.5 to 0.8 ns adds to that, giving 1.07 to 1.37 ns before the wire from DOUT to the capture flop.
+- A register that drives a macro input has 8.79 ns less the advance.
+  Address and data setup stay negative, so the inputs keep about 8 ns for their logic.
+- Hold at the macro inputs does not depend on the period, so the delay cells of the 103 MHz grade serve unchanged.
+
+The advance range therefore stays at 0.5 to 0.8 ns, and the tree stage of the grade builds it as it does for the 103 MHz grade.
+
+The grade's own patch (``grade110/grade.patch``) holds the period, the spacing table and its generator, the grant port without its zero-loading branch, and three flow changes, each found on a placed or routed timing report (run 17):
+
+- Setup repair after placement aims 0.5 ns past zero instead of zero.
+  With ideal clocks and zero margin, the find-next and pointer paths of the wheel scheduler met at placement and then lost 0.35 ns to the tree and global-route parasitics.
+- At global route, setup is repaired once more after the antenna diodes, which load the long nets that the earlier repair had sized.
+- An ECO round repairs setup by sizing only, without pin swaps: after a swap on an ``sg13g2_a21o_1`` the electrical repair that follows stopped with RSZ-0074 on that net's global route.
+
 Board timing
 ~~~~~~~~~~~~
 
@@ -509,6 +539,9 @@ That file includes the locked limits file ``signoff/katydidon.limits.toml``, whi
 - signal routing up to Metal5 and supply up to TopMetal2,
 - density after fill and a ceiling of 62,000 cells,
 - and the throughput goal of at most 4,000 cycles per 1,000 decisions, from the workload run.
+
+The 110 MHz grade is signed off by ``signoff/katydidon_110.toml``, which includes the locked ``signoff/katydidon_110.limits.toml``.
+Those limits differ only in clk at 9.090 ns in func and mbist and a bound of 9.09 ns on crossings and asynchronous inputs.
 
 RTL freeze
 ----------

@@ -2,16 +2,26 @@
 # Too few paths, or an unknown STAGE, fails the script.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $::env(ODB)
-read_sdc $::env(MODE_SDC)
-source $::env(FLOW_DIR)/scripts/parasitics.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-if {$stage eq "place"} {
-    estimate_parasitics -placement
-} elseif {$stage eq "grt"} {
-    estimate_parasitics -global_routing
-} else {
+if {$stage ni {place grt}} {
     puts "FAIL unknown STAGE $stage"
     exit 1
+}
+
+# After the tree the clocks are timed as built, as in the flow's stages.
+if {$stage eq "grt"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(MODE_SDC)
+if {$stage eq "grt"} {
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -to [get_pins */SCD]
+}
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
 }
 set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 50}]
 
