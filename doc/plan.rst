@@ -293,7 +293,7 @@ The grade's own patch (``grade110/grade.patch``) holds the period, the spacing t
 - Setup repair after placement aims 0.5 ns past zero instead of zero.
   With ideal clocks and zero margin, the find-next and pointer paths of the wheel scheduler met at placement and then lost 0.35 ns to the tree and global-route parasitics.
 - At global route, setup is repaired once more after the antenna diodes, which load the long nets that the earlier repair had sized.
-- An ECO round repairs setup by sizing only, without pin swaps: after a swap on an ``sg13g2_a21o_1`` the electrical repair that follows stopped with RSZ-0074 on that net's global route.
+- When the electrical repair that follows an ECO round's timing repair stops with RSZ-0074 (a net whose driver was just resized has no complete global route), the round goes on without it and prints so, and the next extraction's electrical check judges the result.
 
 Board timing
 ~~~~~~~~~~~~
