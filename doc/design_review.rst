@@ -222,3 +222,26 @@ It also recomputed the outline, utilization (52.4% at run 07's cells), the die (
      - The plan states it as a registered full-cycle path each way (scheduler register to the macro pins, capture flops to the scheduler).
      - sign-off slack in func mode (run 09)
      - closed: after detailed routing of run 10 this was the worst path (-1.238 ns at A_MEN); the first ECO round sized it to +0.199 ns, and sign-off reads +0.049 ns at worst
+
+110 MHz grade
+-------------
+
+G1 was found by running the locked bench on the first RTL of the 110 MHz grade (run 17), not by a review.
+No hunk of the grade's patch moves a stage boundary; the one trial that did (a one-hot row select in the slot bitmap) missed timing at global route and was dropped before review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 27 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - At 9.090 ns with the 103 MHz spacing table (824,000,000 units/s), a tick is 36.36 ns, so every circuit is paced 6.8% above its ACR; the workload run granted 14.91 M cells/s against 22.61 M cells/s of ACR, with 862 circuits out of range.
+     - serious
+     - The grade's spacing table is built for 880,000,000 units/s (32 units a 36.36 ns tick), in ``grade110/grade.patch``.
+     - ``+test=workload`` total grant rate in the window (22.55 M cells/s against 22.61 M); ``grade110/bench_rate_factor.py`` on the four runs that the locked bench fails
+     - open: the locked bench times spacings with the 103 MHz unit rate and fails four runs by exactly that factor (``signoff/pending``)

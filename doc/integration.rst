@@ -425,6 +425,52 @@ Their core pins (``padres``) are open today and will be joined to the monitor wh
    :start-after: .. part: analog
    :end-before: .. part: end
 
+The 110 MHz grade
+-----------------
+
+Katydidon-ABR-110 (release 1.3, in development) is the same chip at a faster core clock.
+Its die, pad ring, pad order, pins, package, keep-out, macros and power grid are those of release 1.2, so every table of these notes holds for it, and the board sees the same ports, levels and budgets.
+What differs for an integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 103 MHz grade (release 1.2)
+     - 110 MHz grade
+   * - clk in func and mbist
+     - 9.708 ns
+     - 9.090 ns, the same limits (setup uncertainty 0.3 ns, hold 0.05 ns)
+   * - clk in shift, bclk, sclk
+     - 40 ns, 20 ns, 100 ns
+     - unchanged
+   * - decisions
+     - 25.75 M/s, one every four clk cycles
+     - 27.5 M/s, one every four clk cycles
+   * - BRM payload to spacing written
+     - at most 14 clk cycles (136 ns)
+     - at most 14 clk cycles (127 ns)
+   * - highest and lowest paced rate
+     - 25.75 M cells/s and 98.6 cells/s
+     - 27.5 M cells/s and 105.3 cells/s
+   * - MBIST
+     - at 103 MHz
+     - at 110 MHz, the same procedure and result registers
+   * - crossings and rst_n bound
+     - 9.7 ns
+     - 9.09 ns
+   * - power over the workload window
+     - 50.47 mW
+     - not measured: the sign-off power run is the locked bench's workload run, which fails on the grade (Open items)
+   * - worst slack at sign-off
+     - setup +0.049 ns, hold +0.047 ns
+     - setup +0.139 ns, hold +0.051 ns (run record "110 MHz grade: placement, global route and the fixes", section Sign-off)
+
+The spacing table of the grade is built for its own tick of 36.36 ns, so a circuit is paced at its ACR, as in release 1.2.
+The grade's part must be run at 110 MHz: at 103 MHz every circuit would be paced 6.4% below its ACR, and the release 1.2 part paced at 110 MHz would run 6.8% above it.
+The grade is not signed off; its open items are under Open items below.
+
 Hand-off views
 --------------
 
@@ -463,6 +509,10 @@ The chip is not signed off.
 The whole sign-off runs of releases 1.0, 1.1 and 1.2 each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
 The check counts the 65 port nets, which end on the bond pads' TopMetal2, as signal routing above Metal5.
 Every port of a padded die ends on its bond pad, so the design cannot change this, and our own routing check stands in for it.
+
+The 110 MHz grade is not signed off either.
+Its timing is met at 9.090 ns, but the locked testbench times a spacing with the 103 MHz unit rate and fails four of its runs on the grade by exactly that factor, and the coverage, mutant, power, IR drop and throughput checks need those runs to pass.
+One pin of the grade's layout is 7.8 fF over its capacitance limit until a last ECO stage is written.
 
 Known limits that matter at integration:
 

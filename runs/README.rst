@@ -169,3 +169,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc); lvs pass, all three releases
      - 28,953 placed (release 1.0: 28,830), 52.6%
      - 2a96dc8
+   * - 17 110 MHz grade from release 1.2's RTL, trials at placement and global route
+     - GDS, whole sign-off of the grade with --record (development build)
+     - +0.139 (signoff, func slow); +0.212 mbist
+     - 0
+     - +0.051 (signoff, fast, every mode)
+     - 0 (global route of the grade; the trials' overflow was 0 as well)
+     - 0 (router, signoff drc); lvs pass; electrical: one pin at 307.8 fF against 300
+     - 29,033 placed, 52.7%
+     - 53e69c4

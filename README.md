@@ -20,6 +20,11 @@ What changed from release 1.1:
 - Timing: the worst slack of every mode and corner is that of release 1.1; the endpoints that lost more than 20 ps (the grant port's `pop` loads and the clock gate) keep at least 16.09 ns of setup and 0.305 ns of hold slack.
 - Sign-off configuration: `signoff/katydidon_eco2.toml`, with the same locked limits, a `[frozen]` table on release 1.1's final database that keeps the base layers, and its own goals (no cell added, removed, moved or resized; power at most 50.60 mW).
 
+**Release 1.3, the 110 MHz grade (Katydidon-ABR-110), is in development and not released.**
+It is release 1.2's function, pins, package, pad ring and floorplan with the core clock at 9.090 ns, laid out afresh from release 1.2's RTL in a copy of its own (`Makefile.g110`, `grade110/grade.patch`); release 1.2 stays the 103 MHz grade and builds as before.
+Its figures come from the development build of commit 53e69c4 (run 17, `runs/17_grade_110.rst`); no clean-clone release run of it has been made yet, so it has no release commit.
+It is **not signed off**: its whole sign-off run meets timing at 9.090 ns in every mode and corner (setup +0.139 ns, hold +0.051 ns) and passes drc, lvs, equiv and clocks, but the locked bench fails four of its twelve runs on it, because the bench times a spacing with the 103 MHz unit rate; coverage, mutants, power, IR drop and the throughput goal cannot run behind that, and one pin is 7.8 fF over its capacitance limit (below and in `signoff/pending`).
+
 ## Targets and results
 
 Release 1.2 (ECO 2), from its whole sign-off run in the release run of commit 2a96dc8 (verdict lines in `runs/16_reports/`), equal to the development run of run 15:
@@ -54,6 +59,24 @@ Per macro, on the final netlist and layout of release 1.2 (`flow/scripts/macro_t
 | `u_core.u_slot_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
 | `u_core.u_spacing_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.7 um |
 
+The 110 MHz grade, from its whole sign-off run in the development build of commit 53e69c4 (run 17, verdict lines in `runs/17_reports/signoff_run.txt`):
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 110 MHz (9.090 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.139 ns (func, slow), +0.212 (mbist); shift +16.22 | grade, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.051 ns at worst (every mode, fast) | grade, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | **missed by one pin**: `u_core.u_inbound.u_fifo.rd_data[20]` Q at 307.8 fF against 300 fF; clock slew 149.08 ps against 150 | grade, `signoff` electrical and clocks |
+| function | release 1.2's, with a decision every 4 clk cycles (27.5 M/s) | the locked bench fails `workload`, `rate_extremes`, `credit_stall` and `activation`, each by exactly the unit-rate factor 880/824 of its own timing; the other eight runs pass; the workload grants 22.55 M cells/s against 22.61 M of ACR | grade, `signoff` bench and gatesim; `make g110-bench-factor` |
+| throughput | at most 4,000 cycles per 1,000 decisions | **not judged**: the workload run prints 4,000, but the goal takes its figure from a passing bench | grade, workload log |
+| size | about 31,000 placed cells | 21,345 logic cells after synthesis, 29,033 placed without fill | grade, `signoff` size; final summary |
+| core | release 1.2's floorplan; above 55% needs a reason | 52.7% | grade, `make g110-final-checks` |
+| die | at most 7,122,000 um² | 7,081,560 um² (release 1.2's) | grade, `signoff` goals |
+| power and static IR drop | measured over the workload window; 3% per rail | **not measured**: both need the workload run to pass | grade, `signoff` power and ir |
+| MBIST | March C- on six macros at 110 MHz | PASS on all six in every gatesim run on the final netlist | grade, `make g110-final-checks` |
+| capture distance, scan | 75 um; eight chains within 5% | worst 18.8 um; eight chains of 484 and 485, shift simulation passes on the final netlist | grade, `make g110-final-checks` |
+| DRC and LVS | clean | drc 3 of 3, lvs 27 of 27 | grade, `signoff` drc and lvs |
+| routing | signals on Metal1 to Metal5 | router clean, antenna 0; our routing check passes; `top_layer` counts the bond pads | grade |
+
 Releases 1.0 and 1.1 are still built by the same `make signoff`: release 1.0 from its frozen RTL and scripts, release 1.1 as ECO 1 on it (`make eco-gds`), and release 1.2 as ECO 2 on release 1.1's database.
 In that release run, release 1.0's whole sign-off ends SIGNOFF OPEN with 29 checks passing (lock, and record 18 of 18, included) and release 1.1's with 29 passing (record 18 of 18), each with only the `top_layer` row open, so both still give their recorded figures.
 Release 1.1's figures are those of the table above but for: 21,334 logic cells after synthesis; power 55.30 mW; the grant outputs return to zero after each grant.
@@ -76,6 +99,8 @@ Closed:
 - ECO 2 (release 1.2): the grant outputs held between grants, a metal-only edit of release 1.1's routed database by `Makefile.eco2`, proved equal to the patched RTL by `signoff` (equiv and rtl), with `frozen` base layers passing and our GDS XOR finding no difference below Metal1 (run 15).
 - Hand-off views (`make views` for release 1.2, `make eco-views` for release 1.1, `make layout-views` for release 1.0) and integration notes (`doc/integration.rst`).
 - `make long-bench` passes in the release run: the 12 ms credit stall and the six MBIST fault runs, each failing on its broken copy.
+- The 110 MHz grade's layout (run 17): laid out afresh from release 1.2's RTL on release 1.2's floorplan in `build/g110/`, with the spacing table built for its 36.36 ns tick and three flow changes found at placement and global route (setup margin after placement, setup repair after the antenna diodes, an ECO electrical repair that may stop on RSZ-0074). Its whole sign-off run meets setup and hold at 9.090 ns in every mode and corner and passes drc, lvs, equiv, crossings, clocks, macros, grid and antenna; `make g110-final-checks` passes (floorplan, routing, capture distance, chains and scan shift, four-state, MBIST per macro at 110 MHz, and the bench factor check).
+- CI measured once on an otherwise idle machine at the start of a session: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, beside the grade's sign-off run.
 
 Open:
 
@@ -83,13 +108,21 @@ Open:
   Every port of a padded die ends on its bond pad, so the design cannot change this.
   Our routing check (`flow/scripts/check_routing.py`, in `make final-checks`, shown to fail on `tests/cases/routing_bad`) stands in: it reads the routed DEF and finds no signal wire, patch or via above Metal5 and none in a routing blockage, and ports above Metal5 only on bond pads.
 
+- The 110 MHz grade is not signed off, and each miss stands in `signoff/pending` under `katydidon_110`:
+  - bench and gatesim, runs `workload`, `rate_extremes`, `credit_stall` and `activation`: the locked bench turns a spacing into time with the 103 MHz unit rate (824,000,000 units/s) and the grade's tick, so it expects every paced circuit 6.8% faster than its ACR. The grade paces at its ACR (22.55 M cells/s granted against 22.61 M of ACR in the workload window), and `grade110/bench_rate_factor.py` (in `make g110-final-checks`, shown to fail on `tests/cases/bench_factor_bad`) finds every rate error to be that factor and nothing else. The bench is locked and is not changed.
+  - coverage, mutants, power, ir and the throughput goal cannot run while the workload run fails; no own measurement of the grade's power or IR drop stands in yet.
+  - electrical: one pin, `u_core.u_inbound.u_fifo.rd_data[20]` Q, at 307.8 fF against 300 fF, left by the last ECO round's skipped electrical repair; a scripted ECO stage on the routed database is still to be written.
+  - `routing:top_layer`, the same 'tool:' row as the releases'.
+- Release 1.3 has no clean-clone release run yet: `make signoff` with all four configurations has not run end to end, so its time is not known, and the releases' DEFs were compared with run 16's only in the development build (byte for byte equal after the final stage's change).
+- `make g110-views` writes the grade's hand-off views and reads each back (all pass), but its manifest refuses the grade's only whole sign-off run, whose verdict is FAIL (it ran before the grade's rows stood in `signoff/pending`); it needs a whole run that ends open. `make views` stays release 1.2's.
+
 Known limits, written down:
 
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
 - The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the ECOs' patched copies and the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout, in CI and in the release runs, which had the lock folder beside their clones.
 - CI builds one sign-off bench, the current release's: `signoff run --only design,bench,coverage,mutants` of ECO 2 in its patched copy. Release 1.0's and ECO 1's sign-off benches are no longer in it, and release 1.0's bench runs there from three random starts instead.
-  On a clean clone of 2a96dc8, `make ci` passed in 2,957 s (49 minutes), started beside the last hour of the release run (load average about 5 on 15 cores, falling to 1 for its last 20 minutes). ECO 2's sign-off step took 2,726 s of it (bench and coverage 1,705 s, then the mutants, whose build compiles one large C++ file on one core for about 20 minutes); everything else took 231 s.
-  It was not measured on an otherwise idle machine, and it stays well above the 20 minutes aimed at.
+  On an otherwise idle machine (nothing else running, load average 0 before it), `.ci/run` on a clean clone of c79fd07 passed in 2,858 s (48 minutes). ECO 2's sign-off step took 2,625 s of it: the bench and coverage builds and runs 1,665 s, then the mutants 956 s, whose build compiles one large C++ file on one core. The rest took 233 s (three random starts of the bench 96 s, the flow through placement with its checks 104 s, the early check 19 s).
+  That measurement predates the grade's CI steps (its synthesis, early check and the bad case of its bench check), which add about a minute. CI stays well above the 20 minutes aimed at.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
   A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
 - Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
@@ -98,7 +131,7 @@ Known limits, written down:
 - The MBIST fault runs force a macro's read data from the bench, which the sign-off bench may not do, so they run in `make long-bench` on RTL, not in gatesim or CI.
 - The bench's power-up reset turns the RTL assertions off until the run's own reset has fallen (the first 400 ns); a run that waits before its first reset would run with part of the logic unreset.
 - WHEEL_LAG's saturation at 0x3FF cannot be reached: the wheel time holds 256 ticks ahead of the pointer, so the lag never passes 256. Release 1.2's `lag_irq` run drives it to that ceiling instead, and checks the clears of IRQ_STATUS[4] with the lag held above the limit through `irq` on every bclk cycle.
-- The ECOs' incremental global route prints its congestion table only with `-verbose` (now given for both ECOs): overflow 0, but its demand counts only the rerouted nets. The final summary, which reads the release's global route log, still gives the overflow as unknown for the ECOs.
+- The ECOs' incremental global route prints its congestion table only with `-verbose` (given for both ECOs): overflow 0, but its demand counts only the rerouted nets. The final summary now reads that table and says so ("0 (incremental route of the 192 rerouted nets, eco1_route.log)" for ECO 1, 2 nets for ECO 2); the final databases and DEFs of all three releases were byte for byte unchanged by that change in the development build.
 - The grant hold bench allows a written soft reset 200 ns to reach the grant outputs (the bench's existing settle time for the port outputs); the specification bounds only the write (6 clk cycles).
 - The base-layer XOR compares merged shapes, so a cell moved under a larger shape of the same layer would not show there; Activ, GatPoly and Cont catch a moved cell, and `signoff` frozen compares the database's placement.
 - Power is taken over the workload's traffic window (6.98 to 9.96 ms); the figure of 26.12 mW that release 1.0 first gave averaged an activity run that was two thirds idle.
@@ -113,14 +146,15 @@ Known limits, written down:
 | `doc/` | design plan (specification, floorplan, clocking), interface specification, review table, scan notes, integration notes |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift` |
 | `flow/` | ORFS synthesis settings and our Tcl stages from floorplan to GDS, with the project's checks |
-| `signoff/` | sign-off configurations (release 1.0, ECO 1 and ECO 2), the locked limits and the open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1, ECO 2 and the 110 MHz grade), the locked limits of both grades and the open items (`signoff/pending`) |
 | `eco/` | ECO 1 and ECO 2: the RTL and bench patches, the netlist patch, the layout stages and the ECOs' own checks |
+| `grade110/` | the 110 MHz grade: its patch (period, spacing table, grant port, flow changes, each with its reason) and the check of the locked bench's rate errors on it |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 | `tests/` | test inputs that the project writes (`tests/cases/`) and the scan shift simulation |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/katydidon.toml` (release 1.0), from `signoff run signoff/katydidon_eco1.toml` in ECO 1's patched copy (release 1.1) and from `signoff run signoff/katydidon_eco2.toml` in ECO 2's patched copy (release 1.2) counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/katydidon.toml` (release 1.0), from `signoff run signoff/katydidon_eco1.toml` in ECO 1's patched copy (release 1.1), from `signoff run signoff/katydidon_eco2.toml` in ECO 2's patched copy (release 1.2) and from `signoff run signoff/katydidon_110.toml` in the grade's patched copy (the 110 MHz grade) counts as signed off.
 It also needs OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Running
@@ -129,13 +163,15 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 2) on its patched copy with the bad cases of the slack comparison and of the grant transition count, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
-On a clean clone it took 49 minutes, 45 of them in ECO 2's sign-off step (see Known limits).
+It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 2) on its patched copy with the bad cases of the slack comparison and of the grant transition count, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist and the bad case of its bench check, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
+On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step (see Known limits).
 
 `make final gds` continues from the placed database to release 1.0's routed database and the GDS with seal ring and fill.
 `make eco-gds` makes ECO 1 on it in `build/eco/` (the patched copy, its synthesis, the netlist patch, the layout stage, and the release's final and GDS stages on the ECO's database), and `make eco2-gds` makes ECO 2 on ECO 1's database in `build/eco2/` (the copy with both ECOs' patches, its synthesis for `equiv`, the edit and reroute, the release's final stage, and a GDS whose Activ and GatPoly fill is copied from release 1.1's).
-`make signoff` signs off all three with the whole `signoff` command (release 1.0 from the checkout, each ECO from its patched copy), side by side at five threads each, with `make long-bench` (the 12 ms credit stall and the MBIST fault runs) beside them.
-It then runs our own checks of what `signoff` does not measure on the current release, ECO 2 (`make eco2-final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check, the MBIST result per macro from the sign-off run's gatesim, the base-layer XOR of the GDS against release 1.1's (and its moved-cell bad case), the nets whose routing changed (and its bad case) and the slack of every endpoint against release 1.1.
+`make g110-gds` lays out the 110 MHz grade from synthesis to its GDS in `build/g110/` (the copy with both ECOs' patches and `grade110/grade.patch`, and the release's flow in it at seven threads), and `make g110-path-classes` writes the tables of the 50 worst setup paths by class at placement and global route.
+`make signoff` builds the three releases' chain and the grade side by side (eight and seven threads), signs off all four with the whole `signoff` command (release 1.0 from the checkout, each ECO and the grade from its patched copy), side by side at three, three, three and five threads, with `make long-bench` (the 12 ms credit stall and the MBIST fault runs) beside them.
+It then runs our own checks of what `signoff` does not measure on release 1.2, ECO 2 (`make eco2-final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check, the MBIST result per macro from the sign-off run's gatesim, the base-layer XOR of the GDS against release 1.1's (and its moved-cell bad case), the nets whose routing changed (and its bad case) and the slack of every endpoint against release 1.1; and the same layout checks on the grade (`make g110-final-checks`), with the check that each rate error of the locked bench on the grade is the unit-rate factor 880/824 and nothing else.
+`make g110-views` writes and reads back the grade's hand-off views into `build/g110/views/`.
 `make final-checks` and `make eco-final-checks` run the same checks on releases 1.0 and 1.1.
 `make eco2-grant-power` counts the transitions on the twelve grant outputs over the workload's traffic window on releases 1.1 and 1.2 and gives their power.
 `make views` writes the hand-off views of release 1.2 into `build/eco2/views/` from ECO 2's final database and its last whole sign-off run, reads each back with a tool, and lists them in `MANIFEST.txt`; `make eco-views` and `make layout-views` do the same for releases 1.1 (`build/eco/views/`) and 1.0 (`build/views/`), and `make test-views` shows each read-back check failing on its bad case.
