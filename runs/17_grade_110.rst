@@ -262,9 +262,16 @@ Our checks
 
 ``make g110-final-checks`` passed on the grade's final layout: floorplan (placed utilization 52.7%, every macro at its planned position, keep-out, TopMetal2 supply lines), routing layers and keep-out routing, capture distance (every DOUT within 75 um, worst 18.8 um), eight chains of 484 and 485 flops with the scan shift simulation on the final netlist, the four-state reset check, MBIST PASS at 110 MHz through SPI for all six macros in all four gatesim runs (``runs/17_reports/macro_table.rst``), and the bench factor check on the whole run's bench (20 error lines, each the factor 880/824).
 
+A second whole run of the same layout at commit b6675f4, with those rows in ``signoff/pending`` and without ``--record`` (58 minutes, ``-j 11``), ended ``SIGNOFF OPEN`` with 20 checks passing, record 14 of 14 among them (every figure equal to the first run's), and every failing item on a pending row (``runs/17_reports/signoff_run_open.txt``):
+
+.. code-block:: text
+
+   PASS  record       14 of 14 items passed
+   SIGNOFF OPEN katydidon_110 (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, routing, power, ir, electrical, goals
+
 ``make g110-views`` wrote every view of the grade and read each back (``runs/17_reports/views_readback.txt``): the GDS (2,661.12 um square), the LEF abstract (69 pins on 81 bond pads), both netlists (29,277 instances), and the Liberty model and SPEF at each corner, timed against the netlist in every mode.
-The manifest then refused the sign-off run, since its verdict is FAIL and a manifest needs a whole run that passed or is open, so the target failed as it should.
-With the grade's rows now in ``signoff/pending``, the next whole run should end open, and the manifest can be written from it.
+On the first run the manifest refused it, since its verdict was FAIL and a manifest needs a whole run that passed or is open, so the target failed as it should.
+On the second run, which ended open, the target passed and wrote the manifest (``runs/17_reports/views_manifest.txt``; it names the checkout as b6675f4 with uncommitted changes, this record's report excerpts).
 
 Not run or not measured
 -----------------------

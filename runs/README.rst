@@ -170,7 +170,7 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 28,953 placed (release 1.0: 28,830), 52.6%
      - 2a96dc8
    * - 17 110 MHz grade from release 1.2's RTL, trials at placement and global route
-     - GDS, whole sign-off of the grade with --record (development build)
+     - GDS, two whole sign-off runs of the grade (development build): FAIL before its rows were pending, then OPEN with record 14 of 14
      - +0.139 (signoff, func slow); +0.212 mbist
      - 0
      - +0.051 (signoff, fast, every mode)

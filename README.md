@@ -23,7 +23,7 @@ What changed from release 1.1:
 **Release 1.3, the 110 MHz grade (Katydidon-ABR-110), is in development and not released.**
 It is release 1.2's function, pins, package, pad ring and floorplan with the core clock at 9.090 ns, laid out afresh from release 1.2's RTL in a copy of its own (`Makefile.g110`, `grade110/grade.patch`); release 1.2 stays the 103 MHz grade and builds as before.
 Its figures come from the development build of commit 53e69c4 (run 17, `runs/17_grade_110.rst`); no clean-clone release run of it has been made yet, so it has no release commit.
-It is **not signed off**: its whole sign-off run meets timing at 9.090 ns in every mode and corner (setup +0.139 ns, hold +0.051 ns) and passes drc, lvs, equiv and clocks, but the locked bench fails four of its twelve runs on it, because the bench times a spacing with the 103 MHz unit rate; coverage, mutants, power, IR drop and the throughput goal cannot run behind that, and one pin is 7.8 fF over its capacitance limit (below and in `signoff/pending`).
+It is **not signed off**: its whole sign-off run ends SIGNOFF OPEN (run 17's second run, on b6675f4), meets timing at 9.090 ns in every mode and corner (setup +0.139 ns, hold +0.051 ns) and passes drc, lvs, equiv and clocks, but the locked bench fails four of its twelve runs on it, because the bench times a spacing with the 103 MHz unit rate; coverage, mutants, power, IR drop and the throughput goal cannot run behind that, and one pin is 7.8 fF over its capacitance limit (below and in `signoff/pending`).
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Per macro, on the final netlist and layout of release 1.2 (`flow/scripts/macro_t
 | `u_core.u_slot_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
 | `u_core.u_spacing_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.7 um |
 
-The 110 MHz grade, from its whole sign-off run in the development build of commit 53e69c4 (run 17, verdict lines in `runs/17_reports/signoff_run.txt`):
+The 110 MHz grade, from its whole sign-off runs in the development build of the layout of commit 53e69c4 (run 17: the first with `--record`, verdict lines in `runs/17_reports/signoff_run.txt`; the second, on b6675f4 with the grade's rows pending, ends SIGNOFF OPEN with record 14 of 14, `runs/17_reports/signoff_run_open.txt`):
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -114,7 +114,7 @@ Open:
   - electrical: one pin, `u_core.u_inbound.u_fifo.rd_data[20]` Q, at 307.8 fF against 300 fF, left by the last ECO round's skipped electrical repair; a scripted ECO stage on the routed database is still to be written.
   - `routing:top_layer`, the same 'tool:' row as the releases'.
 - Release 1.3 has no clean-clone release run yet: `make signoff` with all four configurations has not run end to end, so its time is not known, and the releases' DEFs were compared with run 16's only in the development build (byte for byte equal after the final stage's change).
-- `make g110-views` writes the grade's hand-off views and reads each back (all pass), but its manifest refuses the grade's only whole sign-off run, whose verdict is FAIL (it ran before the grade's rows stood in `signoff/pending`); it needs a whole run that ends open. `make views` stays release 1.2's.
+- `make g110-views` writes the grade's hand-off views, reads each back and writes their manifest from the grade's second whole run, which ended open (the first, which ended FAIL before the grade's rows were pending, was refused as it should be). `make views` stays release 1.2's.
 
 Known limits, written down:
 
