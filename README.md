@@ -100,7 +100,7 @@ Closed:
 - Hand-off views (`make views` for release 1.2, `make eco-views` for release 1.1, `make layout-views` for release 1.0) and integration notes (`doc/integration.rst`).
 - `make long-bench` passes in the release run: the 12 ms credit stall and the six MBIST fault runs, each failing on its broken copy.
 - The 110 MHz grade's layout (run 17): laid out afresh from release 1.2's RTL on release 1.2's floorplan in `build/g110/`, with the spacing table built for its 36.36 ns tick and three flow changes found at placement and global route (setup margin after placement, setup repair after the antenna diodes, an ECO electrical repair that may stop on RSZ-0074). Its whole sign-off run meets setup and hold at 9.090 ns in every mode and corner and passes drc, lvs, equiv, crossings, clocks, macros, grid and antenna; `make g110-final-checks` passes (floorplan, routing, capture distance, chains and scan shift, four-state, MBIST per macro at 110 MHz, and the bench factor check).
-- CI measured once on an otherwise idle machine at the start of a session: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, beside the grade's sign-off run.
+- CI measured once on an otherwise idle machine at the start of a session: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, and in 2,662 s on a clean clone of b6675f4, each beside one of the grade's sign-off runs.
 
 Open:
 
