@@ -213,7 +213,7 @@ In functional use the board clock is bclk for the message, grant and FRM ports a
 
 - Every input, the clocks and rst_n included, is driven by ``sg13g2_buf_4`` (pin X) in the timing.
 - Every output carries 10 pF.
-  The Liberty capacitance limit of the 16 mA output pads (0.66 to 2.6 pF) lies below that load while their delay tables reach it, so the sign-off holds those pad pins to the range of their tables instead.
+  The Liberty capacitance limit of the 16 mA output pads (2.10 pF slow, 6.50 pF fast) lies below that load while their delay tables reach it, so the sign-off holds those pad pins to the range of their tables instead.
 - The monitor pads carry no board load, and the sign-off configuration lists them as analog ports.
 - Cells and nets are derated by 5% each way, and the analog pads by 10% because their Liberty has a typical view only.
 - rst_n is asynchronous and bounded to 9.7 ns inside the chip, with no hold check.

@@ -274,7 +274,7 @@ An event is the header alone.
      - 1
    * - 1
      - DIR [7], BN [6], CI [5], NI [4], RA [3], zero [2:0]
-     - DIR must be 1. BN, CI and NI are used and RA is ignored.
+     - DIR must be 1. BN, CI and NI are used. RA and bits [2:0] are ignored.
      - all zero
    * - 2 to 3
      - ER
@@ -302,7 +302,7 @@ An event is the header alone.
      - 0x6A each
    * - 46 to 47
      - reserved [15:10], CRC-10 [9:0]
-     - checked
+     - CRC-10 checked, reserved bits ignored
      - reserved bits zero, CRC-10
 
 The FRM carries the circuit's PCR as ER and never the last ER returned to us.
@@ -395,7 +395,7 @@ Pacing
 
 A decision is made at most once per frame of four ``clk`` cycles, and the wheel time advances by at most one tick per frame.
 For a circuit with spacing S units (32 units per tick), the wheel time between decisions k and k+n of that circuit advances by at least (n S - 31) / 32 ticks (with 512 slots of two ticks, (n S - 63) / 32).
-At the pads the grant FIFO can release up to 8 grants back to back after a credit stall.
+At the pads the grant FIFO can release its 8 grants, and those decided while it drains, back to back after a credit stall.
 The granted rate of a circuit falls short of its ACR only by the lateness of its decisions, which WHEEL_LAG reports.
 A lag above LAG_LIMIT sets IRQ_STATUS[4] (release 1.1), so software learns of an overbooked wheel without polling.
 
@@ -413,8 +413,9 @@ The cells-since-FRM count c of a circuit runs from 0 to Nrm - 1.
 - After an FRM or data grant, c becomes (c + 1) mod Nrm.
 - An insert onto the wheel sets c to 0, so the first cell after an activation is an FRM.
 
-When the FRM descriptor FIFO (4 entries) is full, an FRM grant goes out as a data cell with ``grant_frm`` low, c stays 0, and the circuit's next grant is the FRM.
+When the FRM descriptor FIFO (4 entries) is full, an FRM grant goes out as a data cell with ``grant_frm`` low, c stays 0, or counts on if it was above 0, and the circuit's next grant is the FRM.
 The FRM port therefore never stalls the wheel.
+An FRM holds its entry from its grant until its last word has left the FRM port.
 
 The FRM and inbound ports each carry 2.0 M RM cells/s (25 words at 50 MHz).
 The decision rate of 25.75 M/s holds for Nrm of 16 and above.
@@ -612,7 +613,7 @@ Every register is reset by ``rst_n`` only and keeps its value through both soft 
      - STATUS
      - RO
      - 0x0000
-     - [0] init sweep done, [1] MBIST busy, [2] MBIST done, [3] MBIST done and every macro passed
+     - [0] init sweep done (clear while the core is held and until the sweep after it ends), [1] MBIST busy, [2] MBIST done, [3] MBIST done and every macro passed
    * - 0x03
      - IRQ_STATUS
      - RW1C
@@ -687,7 +688,7 @@ Every register is reset by ``rst_n`` only and keeps its value through both soft 
      - MBIST_CONTROL
      - W
      - 0x0000
-     - write [0] = 1 starts MBIST; acts only while the core soft reset is held
+     - write [0] = 1 starts MBIST; acts only while the core soft reset is held; reads 0
    * - 0x19
      - MBIST_RESULT
      - RO
@@ -710,7 +711,7 @@ With both command bits set only the write is done.
 The access uses the register file's phase of the frame and ends within 8 ``clk`` cycles, long before the next SPI transaction can read busy.
 A command written while busy is set is ignored.
 The frame keeps running under a core soft reset, so software can load the table while the core is held.
-While MBIST runs, a command stays pending with busy set and is carried out when MBIST ends.
+While MBIST runs, a command stays pending with busy set and is carried out when MBIST ends, with PARAM_CIRCUIT and PARAM_DATA as they stand then.
 
 MBIST
 ~~~~~

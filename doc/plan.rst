@@ -154,12 +154,12 @@ ER clamps only BRM requests, and the ER field of the rate word records the last 
 
 A2 goes back to the rate format with dither, so that a small RIF or RDF changes ACR by the right amount on average:
 
-- A2 below 512 (under one cell/s) gives rate 0;
+- A2 below 512 (under one cell/s) gives rate 0 (0x0000);
 - otherwise e = floor(log2 A2) - 9, T = A2 + floor(L * 2^e / 65536), where L is the 16-bit dither word, and T is truncated to the format (e and m from T's leading one);
 - a T whose exponent would pass 31 saturates to 0x7FFF.
 
 A value that the format represents exactly comes back unchanged, since the dither stays below one mantissa step.
-L comes from a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11 (x^16 + x^14 + x^13 + x^11 + 1), loaded with 0xACE1 by the core reset and stepped once for every request that the rate pipeline accepts, after its value is used.
+L comes from a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11 (x^16 + x^14 + x^13 + x^11 + 1), shifted towards bit 15, with bits 15, 13, 12 and 10 XORed into bit 0, loaded with 0xACE1 by the core reset and stepped once for every request that the rate pipeline accepts, after its value is used.
 
 Spacing and arrival
 -------------------
@@ -237,7 +237,7 @@ Clocks, resets and modes
   In test mode a ``clock_mux`` at the bclk and sclk roots selects clk.
 - rst_n asserts asynchronously and deasserts through ``reset_sync`` in clk and bclk.
   In test mode the reset synchronizers are bypassed, so the tester drives rst_n.
-- The core soft reset holds the scheduler, the rate pipeline, the frame, the init sweep and the core side of the FRM builder.
+- The core soft reset holds the scheduler, the rate pipeline, the init sweep and the core side of the FRM builder.
   The port soft reset holds the board-side port logic.
 - Each ``async_fifo`` with its credit counters, the inbound message parser and the FRM sender form one link, reset as a unit from both sides by rst_n or by either soft reset.
   A link reset drops what the link held, and the SAR resets its side of that link with it.

@@ -123,7 +123,7 @@ reason = "read data held by the register file from at most 6 clk cycles after th
 
 [[timing.macro_pin]]
 name = ["g_frm_data[*].u_pad/pad", "g_grant_vc[*].u_pad/pad", "u_pad_in_credit/pad", "u_pad_frm_valid/pad", "u_pad_frm_start/pad", "u_pad_grant_frm/pad", "u_pad_grant_valid/pad", "u_pad_grant_parity/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
-reason = "the 16 mA output pads' Liberty load limits (0.66 to 2.6 pF) lie below the 10 pF board load, while their tables reach it"
+reason = "the 16 mA output pads' Liberty load limits (2.10 pF slow, 6.50 pF fast) lie below the 10 pF board load, while their tables reach it"
 
 # The activity run goes on idle after the workload's checks end, in whatever state the bench left,
 # so power is taken over the workload's traffic window.
