@@ -141,7 +141,8 @@ The board therefore needs no relation between the three clock sources.
 Reset sequence
 ~~~~~~~~~~~~~~
 
-rst_n asserts asynchronously and is released through a ``reset_sync`` in clk and in bclk.
+rst_n asserts asynchronously and is released through a reset synchronizer in clk and in bclk.
+In clk it reaches the parameter table's port and the core at a clock edge, two or three cycles after it falls, so a reset never disturbs a table write in flight.
 
 #. Hold rst_n low for at least 200 ns, with clk and bclk running when it rises.
    test_mode and scan_en stay low, and test_mode may change only while rst_n is low.

@@ -539,6 +539,7 @@ Parameter table
 No field is checked.
 When MCR is above PCR, MCR wins, since the MCR clamp is applied last.
 The table is kept through every reset and is not swept.
+A write that is being carried out when ``rst_n`` falls leaves its word with either the old or the new value.
 Its contents are undefined after power-up, and MBIST leaves every word zero.
 Software writes a circuit's word before the SAR activates the circuit.
 

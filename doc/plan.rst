@@ -42,7 +42,7 @@ Units
      - clk
      - one March C- pass over all six macros
 
-Wrappers, one module each: ``sram_1p_1024x64``, ``sram_1p_1024x32``, ``sram_2p_1024x32``, ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux``, ``sync_cell``, ``reset_sync`` and ``async_fifo``.
+Wrappers, one module each: ``sram_1p_1024x64``, ``sram_1p_1024x32``, ``sram_2p_1024x32``, ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux``, ``sync_cell``, ``reset_sync``, ``reset_sync_edge`` and ``async_fifo``.
 The port lists between units are fixed by ``abr_core``.
 
 Memories
@@ -236,6 +236,10 @@ Clocks, resets and modes
   sclk clocks the SPI shift logic only.
   In test mode a ``clock_mux`` at the bclk and sclk roots selects clk.
 - rst_n asserts asynchronously and deasserts through ``reset_sync`` in clk and bclk.
+  In clk the synchronizer is ``reset_sync_edge``, whose two further stages, without a clear, give an edge reset that falls at the second or third clk edge after rst_n.
+  The registers that drive the parameter table's port (``frame_phase``, the register file's command, circuit and data registers, the MBIST busy and BIST_EN flops) and the core hold take the edge reset, and the core's synchronizer takes it in place of rst_n.
+  A reset then changes the table's inputs only at a clk edge, so the table keeps its content through it.
+  Every clk reset is released at the fourth clk edge after rst_n rises, together with the edge reset.
   In test mode the reset synchronizers are bypassed, so the tester drives rst_n.
 - The core soft reset holds the scheduler, the rate pipeline, the init sweep and the core side of the FRM builder.
   The port soft reset holds the board-side port logic.
