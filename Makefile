@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 .PHONY: ci test model unit four-state lock bench early scan-check checks signoff final-checks
 
 # CI
-ci: model unit four-state lock bench-random eco2-ci g110-ci flow-ci early scan-check
+ci: model unit four-state lock bench-random eco3-ci g110-ci flow-ci early scan-check
 
 test: model unit four-state bench
 
@@ -62,31 +62,25 @@ scan-check: $(BUILD_DIR)/flow/3_place.odb
 	@echo "scan-check: the report fails on its bad case"
 
 # FULL SIGN-OFF
-# The three releases' layouts (one chain, each ECO on the one before) and the 110 MHz grade's are
-# built side by side at 8 and $(G110_THREADS) threads. The four configurations are then signed off side by
-# side, with the long bench beside them. Our own checks then run on release 1.2 (ECO 2) and on the
-# grade. Every check runs even when an earlier one fails, and the target fails if any did.
+# The 103 MHz grade's layout chain (release 1.0, then each ECO on the one before, to ECO 3) and the
+# 110 MHz grade's layout are built side by side at 8 and $(G110_THREADS) threads. The two grades are then
+# signed off side by side, with the long bench and the grade's power measurement beside them, and our
+# own checks run on both. Every check runs even when an earlier one fails, and the target fails if
+# any did. Releases 1.0 to 1.2 are built as ECO 3's start but no longer signed off here.
 .PHONY: layouts
-# Every configuration's GDS: ECO 2's alone leaves release 1.0's and ECO 1's unbuilt.
 layouts:
-	$(MAKE) -j 2 $(BUILD_DIR)/flow/final.gds $(BUILD_DIR)/eco/flow/final.gds $(BUILD_DIR)/eco2/flow/final.gds \
-	    $(G110_FLOW)/final.gds NUM_CORES=8
+	$(MAKE) -j 2 $(ECO3_FLOW)/final.gds $(G110_FLOW)/final.gds NUM_CORES=8
 
 signoff: layouts
 	status=0; \
 	( $(MAKE) long-bench > $(BUILD_DIR)/long_bench.log 2>&1; echo $$? > $(BUILD_DIR)/long_bench.status ) & \
-	( signoff run $(CONFIG) -j 3 --out $(BUILD_DIR)/signoff/katydidon > $(BUILD_DIR)/signoff_release.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/signoff_release.status ) & \
-	( $(MAKE) eco-signoff THREADS=3 > $(BUILD_DIR)/signoff_eco1.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco1.status ) & \
-	( $(MAKE) eco2-signoff THREADS=3 > $(BUILD_DIR)/signoff_eco2.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco2.status ) & \
+	( $(MAKE) eco3-signoff THREADS=6 > $(BUILD_DIR)/signoff_eco3.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_eco3.status ) & \
 	( $(MAKE) g110-power > $(BUILD_DIR)/g110_power.log 2>&1; echo $$? > $(BUILD_DIR)/g110_power.status ) & \
-	$(MAKE) g110-signoff THREADS=5 || status=1; \
+	$(MAKE) g110-signoff THREADS=6 || status=1; \
 	wait; \
-	for run in release eco1 eco2; do \
-	    cat $(BUILD_DIR)/signoff_$$run.log; \
-	    test "$$(cat $(BUILD_DIR)/signoff_$$run.status)" = 0 || status=1; \
-	done; \
-	$(MAKE) eco2-final-checks || status=1; \
+	cat $(BUILD_DIR)/signoff_eco3.log; \
+	test "$$(cat $(BUILD_DIR)/signoff_eco3.status)" = 0 || status=1; \
+	$(MAKE) eco3-final-checks || status=1; \
 	$(MAKE) g110-final-checks || status=1; \
 	cat $(BUILD_DIR)/g110_power.log; \
 	test "$$(cat $(BUILD_DIR)/g110_power.status)" = 0 || status=1; \
@@ -130,11 +124,36 @@ long-bench:
 	LONG_BUILD=$(abspath $(BUILD_DIR))/long_bench/fault tb/long_run.sh --top katydidon_fault_tb \
 	    --break tests/cases/mbist_fault_bad/link_compare_dropped.patch "+test=mbist_fault +mbist_fault=u_link_ram:A:5:0"
 
+# PARAMETER TABLE UNDER RESET
+# param-reset drops rst_n between clk edges during parameter writes, on this tree's RTL or on NETLIST,
+# and fails when the table macro's port changes between edges or a word is lost. table-port finds, in
+# NETLIST, every register that drives that port and fails when rst_n can clear one between edges.
+PARAM_RESET_BUILD ?= $(abspath $(BUILD_DIR))/param_reset
+TABLE_PORT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(foreach sram,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist, \
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+.PHONY: param-reset param-reset-netlist table-port
+param-reset:
+	PARAM_RESET_BUILD=$(PARAM_RESET_BUILD) PARAM_RESET_BREAK=$(PARAM_RESET_BREAK) tests/param_reset/run.sh
+
+param-reset-netlist:
+	test -n "$(NETLIST)"
+	NETLIST=$(abspath $(NETLIST)) PARAM_RESET_BUILD=$(PARAM_RESET_BUILD)_netlist tests/param_reset/run.sh
+
+table-port:
+	test -n "$(NETLIST)"
+	mkdir -p $(BUILD_DIR)/flow/reports
+	python3 flow/scripts/check_table_port.py $(NETLIST) --liberty $(TABLE_PORT_LIBS) \
+	    --report $(BUILD_DIR)/flow/reports/table_port.txt
+
 -include Makefile.flow
 -include Makefile.backend
 -include Makefile.views
 -include Makefile.doc
 -include Makefile.eco
 -include Makefile.eco2
+-include Makefile.eco3
 -include Makefile.g110
 -include Makefile.g110power

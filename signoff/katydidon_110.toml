@@ -79,7 +79,7 @@ reason = "the SPI logic has no free-running clock to synchronize a reset with; r
 scheme = "reset"
 from = ["rst_n", "u_core.u_regs.control[1]", "u_core.u_regs.core_soft_reset"]
 modes = ["func", "mbist"]
-reason = "rst_n and the two soft reset bits assert asynchronously and leave reset through reset_sync in each clock"
+reason = "rst_n and the two soft reset bits assert asynchronously and leave reset through reset_sync in each clock; in clk, rst_n reaches the parameter table's port and the core's reset input only through the two edge stages that follow the synchronizer, which sample its last stage in the same clock"
 
 [[crossing]]
 scheme = "other"

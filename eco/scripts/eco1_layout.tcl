@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 set_thread_count 8
 set build $::env(BUILD_DIR)
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco1"}]
 set reports $build/reports
 file mkdir $reports
 read_db $::env(START_ODB)
@@ -117,7 +118,7 @@ proc nearest_copy {net} {
 # then feeds the new loads too.
 set split_count 0
 proc split_net {net} {
-    set name eco1_split_[incr ::split_count]
+    set name ${::tag}_split_[incr ::split_count]
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] $name]
     set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
     set loads {}
@@ -285,7 +286,7 @@ while {[llength $work] > 0} {
     }
 }
 puts "ECO: [llength $removed] dead cells removed"
-set channel [open $reports/eco1_removed.txt w]
+set channel [open $reports/${tag}_removed.txt w]
 puts $channel [join [lsort $removed] \n]
 close $channel
 
@@ -384,7 +385,7 @@ dict for {name reference} $clock_reference {
     [$register findITerm CLK] connect $best
     lappend clock_lines [format "%s %s %.1f" $name [$best getName] [expr {$best_gap / double($dbu)}]]
 }
-set channel [open $reports/eco1_clock_leaves.txt w]
+set channel [open $reports/${tag}_clock_leaves.txt w]
 puts $channel [join $clock_lines \n]
 close $channel
 
@@ -473,7 +474,9 @@ puts "ECO: [llength $order] registers stitched into chain $chain_id after $previ
 # The patch copies gates through the resynthesized netlist's buffers, so a new gate can drive more
 # than the fanout limit of 8. Its loads go to buffers in groups of seven, in order along x.
 set fanout_count 0
-foreach cell $new_cells {
+set fanout_cells $new_cells
+for {set index 0} {$index < [llength $fanout_cells]} {incr index} {
+    set cell [lindex $fanout_cells $index]
     foreach output [$cell getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
             continue
@@ -490,7 +493,7 @@ foreach cell $new_cells {
         }
         set loads [lsort -integer -index 0 $loads]
         for {set first 0} {$first < [llength $loads]} {incr first 7} {
-            set name eco1_fanout_[incr fanout_count]
+            set name ${tag}_fanout_[incr fanout_count]
             set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
             set group [odb::dbNet_create $block ${name}_out]
             foreach entry [lrange $loads $first [expr {$first + 6}]] {
@@ -503,6 +506,9 @@ foreach cell $new_cells {
             lappend new_cells $buffer
         }
         puts "ECO: [$net getName] drove [llength $loads] loads; they now hang on buffers of seven"
+
+        # A driver left with more than eight buffers is looked at again.
+        lappend fanout_cells $cell
     }
 }
 
@@ -577,7 +583,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: [dict size $touched] nets rerouted"
-set channel [open $reports/eco1_rerouted.txt w]
+set channel [open $reports/${tag}_rerouted.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
@@ -597,17 +603,17 @@ proc release_congested_guides {} {
     puts "ECO: $count congested guides released"
 }
 
-global_route -end_incremental -verbose -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
+global_route -end_incremental -verbose -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
 release_congested_guides
-detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${tag}_route_drc.rpt -verbose 1
 
 # ANTENNAS
-set violations [check_antennas -report_file $reports/eco1_antennas.txt]
+set violations [check_antennas -report_file $reports/${tag}_antennas.txt]
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     release_congested_guides
-    detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
-    set violations [check_antennas -report_file $reports/eco1_antennas.txt]
+    detailed_route -output_drc $reports/${tag}_route_drc.rpt -verbose 1
+    set violations [check_antennas -report_file $reports/${tag}_antennas.txt]
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -616,7 +622,7 @@ check_placement -verbose
 write_db $::env(OUTPUT_ODB)
 
 # The ECO's cells, for the run record and the picture of its area.
-set channel [open $reports/eco1_cells.txt w]
+set channel [open $reports/${tag}_cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $release_cells [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
         set box [$inst getBBox]
@@ -630,10 +636,10 @@ close $channel
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $build/eco1_slow.spef
+write_spef $build/${tag}_slow.spef
 adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-write_spef $build/eco1_fast.spef
-read_spef -corner slow $build/eco1_slow.spef
-read_spef -corner fast $build/eco1_fast.spef
+write_spef $build/${tag}_fast.spef
+read_spef -corner slow $build/${tag}_slow.spef
+read_spef -corner fast $build/${tag}_fast.spef
 puts [format "after the ECO, func: setup %.3f ns, hold %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]

@@ -14,6 +14,7 @@ MACRO = "u_core.u_param_ram.u_macro"
 MACRO_INPUTS = re.compile(r"^A_(MEN|WEN|REN|ADDR|DIN)$")
 FUNCTIONAL_MODE = {"test_mode": 0, "scan_en": 0}
 RESET_PINS = ("RESET_B", "SET_B")
+PHYSICAL = re.compile(r"^bondpad|^sg13g2_(Filler|Corner)")
 
 
 def fail(message):
@@ -76,11 +77,15 @@ def main():
             fail(f"yosys could not read {args.netlist}: {result.stderr.strip()[-300:]}")
         module = json.load(open(json_path))["modules"][args.top]
 
+    unknown = sorted({cell["type"] for cell in module["cells"].values()
+                      if "port_directions" not in cell and not PHYSICAL.match(cell["type"])})
+    if unknown:
+        fail(f"no Liberty view for the cells {', '.join(unknown)}")
     driver = {}
     loads = defaultdict(list)
     for name, cell in module["cells"].items():
         for pin, bits in cell["connections"].items():
-            direction = cell["port_directions"].get(pin)
+            direction = cell.get("port_directions", {}).get(pin)
             for index, bit in enumerate(bits):
                 if direction == "output":
                     driver[bit] = (name, pin)
@@ -104,13 +109,13 @@ def main():
                 cell = module["cells"][load]
                 if cell["type"].startswith("sg13g2_IOPadIn"):
                     for pin, bits in cell["connections"].items():
-                        if cell["port_directions"].get(pin) == "output":
+                        if cell.get("port_directions", {}).get(pin) == "output":
                             for out in bits:
                                 value[out] = level
 
     def pin_values(cell):
         return {pin: bits[0] for pin, bits in cell["connections"].items()
-                if cell["port_directions"].get(pin) != "output" and len(bits) == 1}
+                if cell.get("port_directions", {}).get(pin) != "output" and len(bits) == 1}
 
     def variables(text):
         return sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
