@@ -10,8 +10,8 @@ set stage_last_net [eco_pin_net $stage_last Q]
 
 eco_register $edge_first sg13g2_sdfrbpq_1 eco3_edge_first
 eco_register $edge_last sg13g2_sdfrbpq_1 eco3_edge_last
-eco_gate eco3_edge_first_tie sg13g2_tiehi [list L_HI [eco_net eco3_edge_first_tie]]
-eco_gate eco3_edge_last_tie sg13g2_tiehi [list L_HI [eco_net eco3_edge_last_tie]]
+eco_gate eco3_tie_first sg13g2_tiehi [list L_HI [eco_net eco3_edge_first_tie]]
+eco_gate eco3_tie_last sg13g2_tiehi [list L_HI [eco_net eco3_edge_last_tie]]
 eco_connect $edge_first D $stage_last_net
 eco_connect $edge_first RESET_B [eco_net eco3_edge_first_tie]
 eco_connect $edge_last D [eco_net eco3_edge_first]
@@ -21,7 +21,7 @@ eco_clock $edge_last $stage_last
 
 # RELEASE OF THE ASYNCHRONOUS RESET
 # clk_rst_n now leaves reset with the edge stages, two clk edges later than before.
-eco_gate eco3_released sg13g2_and3_1 [list A $stage_last_net B [eco_net eco3_edge_first] C [eco_net eco3_edge_last] \
+eco_gate eco3_release_and sg13g2_and3_1 [list A $stage_last_net B [eco_net eco3_edge_first] C [eco_net eco3_edge_last] \
     X [eco_net eco3_released]]
 eco_connect "$clk_reset.u_bypass" A0 [eco_net eco3_released]
 
@@ -67,10 +67,10 @@ puts "ECO: [llength $edge_registers] registers moved to the edge reset"
 # The core's synchronizer takes the edge reset in place of clk_rst_n, ANDed as before with the
 # core soft reset, which test mode masks. The old gates go as dead logic where nothing else reads them.
 set core_soft [eco_pin_net "u_core.u_regs.core_soft_reset\$_DFF_PN0_" Q]
-eco_gate eco3_core_soft_n sg13g2_inv_1 [list A $core_soft Y [eco_net eco3_core_soft_n]]
-eco_gate eco3_core_hold_n sg13g2_o21ai_1 [list A1 $test_mode A2 [eco_net eco3_core_soft_n] \
+eco_gate eco3_core_soft_inv sg13g2_inv_1 [list A $core_soft Y [eco_net eco3_core_soft_n]]
+eco_gate eco3_core_hold_gate sg13g2_o21ai_1 [list A1 $test_mode A2 [eco_net eco3_core_soft_n] \
     B1 [eco_net eco3_clk_edge_rst_n] Y [eco_net eco3_core_hold_n]]
-eco_gate eco3_core_reset_in sg13g2_inv_1 [list A [eco_net eco3_core_hold_n] Y [eco_net eco3_core_reset_in]]
+eco_gate eco3_core_reset_inv sg13g2_inv_1 [list A [eco_net eco3_core_hold_n] Y [eco_net eco3_core_reset_in]]
 set core_input [eco_pin_net "u_core.u_core_reset.stage_first\$_DFF_PN0_" RESET_B]
 set core_loads [list "u_core.u_core_reset.stage_first\$_DFF_PN0_ RESET_B" "u_core.u_core_reset.stage_last\$_DFF_PN0_ RESET_B" \
     "u_core.u_core_reset.u_bypass A1"]
