@@ -15,18 +15,18 @@ katydidon,setup_slack_ns,0.048535
 katydidon,synth_cells,23202
 katydidon,timed_endpoints,39895
 katydidon,wire_length_um,2.13804e+06
-katydidon_110,cell_area_um2,511717
+katydidon_110,cell_area_um2,511536
 katydidon_110,core_area_um2,3.74562e+06
 katydidon_110,die_area_um2,7.08156e+06
-katydidon_110,excepted_endpoints,868
+katydidon_110,excepted_endpoints,872
 katydidon_110,exceptions,10
-katydidon_110,hold_slack_ns,0.050723
+katydidon_110,hold_slack_ns,0.047796
 katydidon_110,max_delays_ns,9.09
 katydidon_110,period_ns,9.09
-katydidon_110,setup_slack_ns,0.139488
-katydidon_110,synth_cells,23307
-katydidon_110,timed_endpoints,40015
-katydidon_110,wire_length_um,2.1577e+06
+katydidon_110,setup_slack_ns,0.01628
+katydidon_110,synth_cells,23242
+katydidon_110,timed_endpoints,40031
+katydidon_110,wire_length_um,2.13509e+06
 katydidon_eco1,bench_cycles_per_1000_decisions,4000
 katydidon_eco1,bench_traffic_end_ns,9.95934e+06
 katydidon_eco1,bench_traffic_start_ns,6.98428e+06
