@@ -245,7 +245,7 @@ VDD and VSS reach the core through a core ring, one 10 um line of each net on To
 Straps 5 um wide at a 75.6 um pitch run vertically on TopMetal1 and horizontally on TopMetal2 from ring to ring, and Metal5 straps join the macros' supply pins.
 
 The static IR drop limit is 3% per rail, all of it owned by this one flat level.
-Over the workload's traffic window, the whole sign-off run of release 1.2's layout (commit eafa9ed) measured 50.47 mW.
+Over the workload's traffic window, the whole sign-off run of release 1.2's layout (commit eafa9ed) measured 50.47 mW, and that of release 1.4 (ECO 3 on it, run 19) 50.49 mW with the same IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ Their core pins (``padres``) are open today and will be joined to the monitor wh
 The 110 MHz grade
 -----------------
 
-Katydidon-ABR-110 (release 1.3) is the same chip at a faster core clock.
+Katydidon-ABR-110 is the same chip at a faster core clock, laid out on its own from the same RTL.
 Its die, pad ring, pad order, pins, package, keep-out, macros and power grid are those of release 1.2, so every table of these notes holds for it, and the board sees the same ports, levels and budgets.
 What differs for an integrator:
 
@@ -438,7 +438,7 @@ What differs for an integrator:
    :widths: 30 35 35
 
    * - item
-     - 103 MHz grade (release 1.2)
+     - 103 MHz grade (release 1.2 with ECO 3)
      - 110 MHz grade
    * - clk in func and mbist
      - 9.708 ns
@@ -462,14 +462,14 @@ What differs for an integrator:
      - 9.7 ns
      - 9.09 ns
    * - power over the workload window
-     - 50.47 mW (sign-off); 35.35 mW by our own measurement
-     - 36.94 mW by our own measurement (``make g110-power``), of which the clk tree takes 11.97 mW
+     - 50.49 mW (sign-off); release 1.2 35.35 mW by our own measurement
+     - 36.59 mW by our own measurement (``make g110-power``), of which the clk tree takes 11.54 mW
    * - static IR drop, worst rail
-     - 0.216% (sign-off); 0.24% by our own measurement
-     - 0.38% (VSS) by our own measurement
+     - 0.216% (sign-off); release 1.2 0.24% by our own measurement
+     - 0.275% (VDD) by our own measurement
    * - worst slack at sign-off
      - setup +0.049 ns, hold +0.047 ns
-     - setup +0.139 ns, hold +0.051 ns (run record "110 MHz grade: placement, global route and the fixes", section Sign-off)
+     - setup +0.016 ns, hold +0.048 ns (run record "ECO 3: the parameter table kept through an rst_n during a write", section The 110 MHz grade)
 
 The spacing table of the grade is built for its own tick of 36.36 ns, so a circuit is paced at its ACR, as in release 1.2.
 The grade's part must be run at 110 MHz: at 103 MHz every circuit would be paced 6.4% below its ACR, and the release 1.2 part paced at 110 MHz would run 6.8% above it.
@@ -482,10 +482,10 @@ The grade is not signed off; its open items are under Open items below.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the current release, 1.2, from ECO 2's final database and the outputs of its whole sign-off run, with no hand edits, into ``build/eco2/views``, and writes a manifest beside them.
-``make eco-views`` writes release 1.1's views into ``build/eco/views`` and ``make layout-views`` release 1.0's into ``build/views`` in the same way.
-Releases 1.1 and 1.2 change no pad, pin, macro, row or power strap of release 1.0, so the die, pad and keep-out tables of these notes hold for all three.
-Release 1.2 changes metal and via connections only, so its base layers (and the masks below Metal1) are those of release 1.1.
+``make views`` builds the hand-off views of the current release, 1.4, from ECO 3's final database and the outputs of its whole sign-off run, with no hand edits, into ``build/eco3/views``, and writes a manifest beside them.
+``make eco2-views``, ``make eco-views`` and ``make layout-views`` write the views of releases 1.2, 1.1 and 1.0 in the same way, and ``make g110-views`` those of the 110 MHz grade.
+Releases 1.1, 1.2 and 1.4 change no pad, pin, macro, row or power strap of release 1.0, so the die, pad and keep-out tables of these notes hold for all of them.
+Release 1.2 changes metal and via connections only, so its base layers (and the masks below Metal1) are those of release 1.1; release 1.4 adds 27 cells to release 1.2's placement and moves none.
 The manifest gives each file with its size and sha256, the git commit of the tree, and the database and sign-off run that it came from.
 Each view is read back by a tool before the target passes.
 

@@ -187,3 +187,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc); lvs pass, all four
      - 28,953 placed (release 1.0: 28,830), 52.6%; grade 29,033, 52.7%
      - 9faf615
+   * - 19 ECO 3, the parameter table through rst_n; the grade laid out again
+     - ECO 3's GDS and fanout round, both grades' whole sign-off runs in the development build
+     - +0.049 (signoff, func and mbist slow), ECO 3; grade +0.016 at 9.090 ns
+     - 0
+     - +0.047 (signoff, shift fast), ECO 3; grade +0.048 (shift slow)
+     - 0 (grade, global route); ECO 3: 0 in the incremental route's own table
+     - 0 (signoff drc); lvs pass, both
+     - 28,980 placed, 52.6%; grade 28,967, 52.7%
+     - c1b63e5

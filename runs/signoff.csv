@@ -59,3 +59,19 @@ katydidon_eco2,setup_slack_ns,0.048537
 katydidon_eco2,synth_cells,23408
 katydidon_eco2,timed_endpoints,40015
 katydidon_eco2,wire_length_um,2.1484e+06
+katydidon_eco3,bench_cycles_per_1000_decisions,4000
+katydidon_eco3,bench_traffic_end_ns,9.95936e+06
+katydidon_eco3,bench_traffic_start_ns,6.9843e+06
+katydidon_eco3,cell_area_um2,509745
+katydidon_eco3,core_area_um2,3.74562e+06
+katydidon_eco3,die_area_um2,7.08156e+06
+katydidon_eco3,excepted_endpoints,872
+katydidon_eco3,exceptions,10
+katydidon_eco3,hold_slack_ns,0.046515
+katydidon_eco3,max_delays_ns,9.7
+katydidon_eco3,period_ns,9.708
+katydidon_eco3,power_mw,50.4944
+katydidon_eco3,setup_slack_ns,0.048537
+katydidon_eco3,synth_cells,23358
+katydidon_eco3,timed_endpoints,40031
+katydidon_eco3,wire_length_um,2.15171e+06

@@ -3,59 +3,88 @@
 Katydidon-ABR is an available-bit-rate (ABR) cell rate controller for ATM line cards.
 It sits beside the segmentation-and-reassembly device (SAR) of an OC-192 card and paces 1,024 ABR circuits.
 It updates each circuit's allowed cell rate from the backward RM cells by the TM 4.0 source rules, turns the rate into a cell spacing, schedules the circuits on a two-level timing wheel and grants one cell every four core cycles (25.75 M decisions/s at 103 MHz).
-The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macros, 28,953 placed standard cells and a ring of 81 pads in an 88-lead QFN, on a die of 2,661.12 um square.
+The chip is one flat block, `katydidon`, on IHP SG13G2: six 1024-word SRAM macros, 28,980 placed standard cells and a ring of 81 pads in an 88-lead QFN, on a die of 2,661.12 um square.
 
 ![routed layout](runs/layout_small.png)
 
-**Release 1.3 is commit 9faf615.**
-It holds two grades of one chip: release 1.2, the 103 MHz grade, unchanged, and the 110 MHz grade (Katydidon-ABR-110), which is release 1.2's function, pins, package, pad ring and floorplan with the core clock at 9.090 ns, laid out afresh from release 1.2's RTL in a copy of its own (`Makefile.g110`, `grade110/grade.patch`).
-From a clean clone of 9faf615 with an empty build folder, `make signoff`, `make views` and `make g110-views` ran end to end in 247 minutes (`runs/18_release_1_3.rst`); that run rebuilds release 1.0 from its frozen RTL and scripts, makes ECO 1 on it and ECO 2 on ECO 1's database, lays out the grade beside them, and signs off all four.
-The figures below come from that run.
+**Release 1.4** holds two grades of one chip with one functional change from release 1.3: an rst_n that falls while software writes the parameter table can no longer corrupt the table.
+The interface specification keeps the table through every reset (section Parameter table), but in releases 1.0 to 1.3 the table macro's MEN, WEN, ADDR and DIN came straight from registers that rst_n cleared at once, so an rst_n inside the macro's setup or hold window could write a partly cleared word or another circuit's word.
+Those registers, and the core's reset, now take rst_n at a clk edge through two edge stages after the clk reset synchronizer (`reset_sync_edge`, design plan, section Clocks, resets and modes).
+
+- The 103 MHz grade is release 1.2 with ECO 3, a functional ECO on release 1.2's routed database (`Makefile.eco3`, `eco/eco3_rtl.patch`, `eco/scripts/eco3_edits.tcl`, `eco/scripts/eco_fanout.tcl`): 27 cells added, 85 registers' clears moved to the edge reset, no cell moved, resized or removed.
+- The 110 MHz grade (Katydidon-ABR-110) is the same RTL at 9.090 ns, laid out again from synthesis with the grade's own flow on release 1.2's floorplan (`Makefile.g110`, `grade110/grade.patch`).
+
+The figures below come from the development build of commit c1b63e5 (`runs/19_param_table_reset.rst`).
+A release run of release 1.4 from a clean clone (`make signoff`, `make views` and `make g110-views` with an empty build folder) has not been made; the last one is run 18, of release 1.3 (commit 9faf615).
 Neither grade is **signed off**.
-Release 1.2's whole sign-off run ends SIGNOFF OPEN with one open item, `routing:top_layer`, a 'tool:' row (below).
-The grade's ends SIGNOFF OPEN as well: it meets timing at 9.090 ns in every mode and corner (setup +0.139 ns, hold +0.051 ns) and passes drc, lvs, equiv, electrical and clocks, but the locked bench fails four of its twelve runs on it, because the bench times a spacing with the 103 MHz unit rate, and coverage, mutants, power, IR drop and the throughput goal cannot run behind that (below and in `signoff/pending`).
+ECO 3's whole sign-off run ends SIGNOFF OPEN with 28 checks passing (frozen, equiv, electrical, goals 7 of 7 among them) and one open item, `routing:top_layer`, a 'tool:' row (below).
+The grade's ends SIGNOFF OPEN: it meets timing at 9.090 ns in every mode and corner (setup +0.016 ns, hold +0.048 ns) and passes drc, lvs, equiv, electrical and clocks, but the locked bench fails four of its twelve runs on it, because the bench times a spacing with the 103 MHz unit rate, and coverage, mutants, power, IR drop and the throughput goal cannot run behind that (below and in `signoff/pending`).
 Our own measurement of the grade's power and IR drop stands in for the last two.
 
-Release 1.2 (commit 2a96dc8, `runs/16_release_1_2.rst`) is release 1.1 with one functional change made as a metal-only ECO on release 1.1's routed database: the grant outputs `grant_vc`, `grant_frm` and `grant_parity` hold the last grant while `grant_valid` is low, instead of returning to zero after each grant (interface specification, section Grant port).
-What changed from release 1.1:
+What ECO 3 changes from release 1.2:
 
-- RTL and bench: `eco/eco2_rtl.patch` (the grant port's clock gate enable, `pop` in place of `pop | grant_valid`) and `eco/eco2_bench.patch` (the hold check with its cases in the `resets` run, and in `lag_irq` the lag at its ceiling of 256 and the clears with the lag above the limit), applied by `make` after ECO 1's patches to a copy in `build/eco2/src`.
-- Layout: one pin moved (the clock gate's GATE, to the net on `grant_valid`'s D pin) and its two nets rerouted; no cell added, removed, moved or resized; the GDS's layers below Metal1 equal release 1.1's (`runs/15_eco2_grant_hold.rst`).
-- Power: 50.47 mW over the workload window, against 55.30 mW for release 1.1 and 50.50 mW predicted from the grant outputs' transitions before the change; the twelve grant pads draw 4.55 mW instead of 9.35 mW.
-- Timing: the worst slack of every mode and corner is that of release 1.1; the endpoints that lost more than 20 ps (the grant port's `pop` loads and the clock gate) keep at least 16.09 ns of setup and 0.305 ns of hold slack.
-- Sign-off configuration: `signoff/katydidon_eco2.toml`, with the same locked limits, a `[frozen]` table on release 1.1's final database that keeps the base layers, and its own goals (no cell added, removed, moved or resized; power at most 50.60 mW).
+- RTL: `eco/eco3_rtl.patch`, applied by `make` after the patches of ECOs 1 and 2 to a copy in `build/eco3/src`. The sign-off bench is release 1.2's, unchanged; `tests/param_reset` is the check of the change (below).
+- Reset timing: the core and the table's port take rst_n at the second or third clk edge after it falls, and every clk reset is released at the fourth clk edge after rst_n rises, two cycles later than before. The init sweep, the first `in_credit` pulse (at most 10.5 us after rst_n rises) and every other figure of the integration notes are unchanged.
+- Layout: the two edge stages as scan registers on the register file's clk leaf (chain 4 grows from 495 to 497 flops), an AND into the release of clk_rst_n, the edge reset's bypass mux, three gates for the core synchronizer's input, 15 buffers for the edge reset and three for nets that the ECO took above eight loads (`eco/scripts/eco_fanout.tcl`); 52 nets rerouted by the edits and six by the fanout round.
+- Timing: the worst slack of every mode and corner is release 1.2's; the endpoints that lost more than 20 ps are reset removal checks, which keep at least 0.434 ns at fast, and setup paths with at least 1.533 ns (`runs/19_reports/eco3_slack_compare.txt`).
+- Sign-off configuration: `signoff/katydidon_eco3.toml`, with the same locked limits, a `[frozen]` table on release 1.2's final database (outline, pins, pin order, ports, placement and clock tree, the two new registers excepted) and its own goals (no cell moved, removed or resized, at most 40 added, power at most 50.60 mW).
 
-What the 110 MHz grade changes from release 1.2:
+What the 110 MHz grade changes from the 103 MHz grade:
 
 - Clock: clk at 9.090 ns in func and mbist (MBIST runs at 110 MHz), 27.5 M decisions/s; shift, bclk, sclk and the board budgets unchanged.
 - RTL: the spacing table built for the grade's 36.36 ns tick (880,000,000 units/s), and the grant port without the zero-loading branch that release 1.2 kept only for its metal-only edit.
 - Flow: setup repair after placement aims 0.5 ns past zero, setup is repaired again after the antenna diodes at global route, and a last ECO round gives each driver over its slew or capacitance limit the next drive strength (`runs/17_grade_110.rst`, `runs/18_release_1_3.rst`).
-- Layout: 29,033 placed cells at 52.7% on release 1.2's core; the die, pad ring, pad order and macros are release 1.2's.
+- Layout: 28,967 placed cells at 52.7% on release 1.2's core; the die, pad ring, pad order and macros are release 1.2's.
 
 ## Targets and results
 
-Release 1.2 (ECO 2), from its whole sign-off run in the release run of commit 9faf615 (verdict lines in `runs/18_reports/`), equal to run 16's and to the development run of run 15:
+The 103 MHz grade (ECO 3), from its whole sign-off run in run 19 (verdict lines in `runs/19_reports/signoff_eco3.txt`):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow), as in releases 1.0 and 1.1; shift +0.955 | release 1.2, `signoff` slack |
-| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | release 1.2, `signoff` slack |
-| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met | release 1.2, `signoff` electrical and clocks |
-| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | release 1.2, `signoff` bench, workload |
-| size | about 31,000 placed cells | 21,444 logic cells after synthesis of the patched RTL, 28,953 placed without fill | release 1.2, `signoff` size and placement |
-| ECO | metal only: no cell added, removed, moved or resized; base layers of release 1.1 | 0, 0, 0, 0; 2 nets rerouted; `frozen` base_layers passes; no difference below Metal1 in the GDS | release 1.2, `signoff` frozen and goals, `make eco2-base-layers` |
-| power | at most 50.60 mW (release 1.1's 55.30 mW less the predicted 4.80 mW, with 0.1 mW of margin) | 50.47 mW over the workload window (predicted 50.50 mW); the twelve grant pads 4.55 mW (9.35 mW in release 1.1) | release 1.2, `signoff` power and goals, `make eco2-grant-power` |
-| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | release 1.2, `make eco2-final-checks` |
-| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | release 1.2, `signoff` goals |
-| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | release 1.2 |
-| static IR drop | 3% per rail | 0.216% (2.59 mV) at 50.47 mW | release 1.2, `signoff` power and ir |
-| routing | signals on Metal1 to Metal5 | router clean, no antenna violation; our routing check passes; `top_layer` counts the bond pads | release 1.2 |
-| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | release 1.2, `make eco2-final-checks` |
-| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | release 1.2, `make eco2-final-checks` |
-| scan | eight chains within 5% | seven chains of 483 flops and chain 4 of 495 (2.5% apart), 10 lockup latches; shift simulation passes on the final netlist | release 1.2, `make eco2-final-checks` |
-| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes (with the extra rules); lvs: 27 of 27 | release 1.2, `signoff` drc and lvs |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.049 ns at worst (func and mbist, slow), as in release 1.2; shift +0.955 | ECO 3, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.047 ns at worst (shift, fast); func +0.058 at fast | ECO 3, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met (28 of 28); clock slew 91.2 ps | ECO 3, `signoff` electrical and clocks |
+| throughput | at most 4,000 cycles per 1,000 decisions | 4,000 (10,000 back-to-back decisions at Nrm = 32) | ECO 3, `signoff` bench, workload |
+| size | about 31,000 placed cells | 21,438 logic cells after synthesis of the patched RTL, 28,980 placed without fill | ECO 3, `signoff` size and placement |
+| ECO | functional ECO on release 1.2's database: no cell moved, removed or resized, at most 40 added | 27 added, 0 moved, removed or resized; `frozen` passes | ECO 3, `signoff` frozen and goals |
+| parameter table through rst_n | the table kept through every reset, a write in flight old or new (interface specification, Parameter table) | the table macro's inputs change only at clk edges with rst_n falling across 22 cases a seed, 4 seeds, on the RTL and the final netlist; no register behind them cleared by rst_n between edges (151 registers) | `tests/param_reset`, `flow/scripts/check_table_port.py` |
+| power | at most 50.60 mW (release 1.2's ceiling) | 50.49 mW (release 1.2: 50.47 mW) over the workload window | ECO 3, `signoff` power and goals |
+| core | square, 52% utilization | 1,935.36 um square, 52.6% (cells and macros over the core, our floorplan check) | ECO 3, `make eco3-final-checks` |
+| die | pad ring with seal ring and fill; at most 7,122,000 um² | 2,661.12 um square, 7,081,560 um² | ECO 3, `signoff` goals |
+| board timing | inputs 12 ns / 2 ns, outputs 8 ns / 0 ns into 10 pF | `sdc` and `slack` pass in func and mbist | ECO 3 |
+| static IR drop | 3% per rail | 0.216% (2.59 mV) at 50.49 mW | ECO 3, `signoff` power and ir |
+| routing | signals on Metal1 to Metal5 | router clean, no antenna violation; our routing check passes; `top_layer` counts the bond pads | ECO 3 |
+| MBIST | March C- on six macros, per-macro result | PASS on all six in every gatesim run on the final netlist (table below) | ECO 3, `make eco3-final-checks` |
+| capture distance | 75 um from every DOUT pin | worst 18.8 um (`u_link_ram`, `u_param_ram`) | ECO 3, `make eco3-final-checks` |
+| scan | eight chains within 5% | seven chains of 483 flops and chain 4 of 497 (2.9% apart), 10 lockup latches; shift simulation passes on the final netlist | ECO 3, `make eco3-final-checks` |
+| DRC and LVS | clean, no waiver | drc: no marker outside the kit's black boxes (with the extra rules); lvs: 27 of 27 | ECO 3, `signoff` drc and lvs |
 
-Per macro, on the final netlist and layout of release 1.2 (`flow/scripts/macro_table.py`, `runs/16_reports/macro_table_eco2.rst`):
+The 110 MHz grade, from its whole sign-off run in run 19 (verdict lines in `runs/19_reports/signoff_g110.txt`):
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 110 MHz (9.090 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.016 ns (func, slow), +0.114 (mbist), +0.899 (shift at 40 ns) | grade, `signoff` slack |
+| hold | met at fast, 50 ps uncertainty | +0.054 ns at fast in every mode; +0.048 ns at worst (shift, slow) | grade, `signoff` slack |
+| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 80.4 ps | grade, `signoff` electrical and clocks |
+| function | the 103 MHz grade's, with a decision every 4 clk cycles (27.5 M/s) | the locked bench fails `workload`, `rate_extremes`, `credit_stall` and `activation`, each by exactly the unit-rate factor 880/824 of its own timing (20 error lines, each the factor 1.0680); the other eight runs pass | grade, `signoff` bench and gatesim; `make g110-bench-factor` |
+| throughput | at most 4,000 cycles per 1,000 decisions | **not judged**: the workload run prints 4,000, but the goal takes its figure from a passing bench | grade, workload log |
+| parameter table through rst_n | as the 103 MHz grade | no change of the table macro's inputs between clk edges on the final netlist (4 seeds); no register behind them cleared by rst_n between edges | `tests/param_reset`, `flow/scripts/check_table_port.py` |
+| size | about 31,000 placed cells | 21,304 logic cells after synthesis, 28,967 placed without fill | grade, `signoff` size; final summary |
+| core | release 1.2's floorplan; above 55% needs a reason | 52.7% | grade, our floorplan check |
+| die | at most 7,122,000 um² | 7,081,560 um² (release 1.2's) | grade, `signoff` goals |
+| power | measured over the workload window | **not measured by `signoff`** (the workload run fails); our own measurement 36.59 mW at the typical corner (release 1.2 by the same method 35.35 mW in run 18, sign-off 50.47 mW, the gap being the two undriven analog monitor pads) | grade, `make g110-power` |
+| static IR drop | 3% per rail | **not measured by `signoff`**; our own measurement 0.275% (3.30 mV) on VDD and 0.245% on VSS | grade, `make g110-power` |
+| MBIST | March C- on six macros at 110 MHz | PASS on all six in every gatesim run on the final netlist | grade, our macro table |
+| capture distance, scan | 75 um; eight chains within 5% | worst 18.8 um; eight chains of 484 and 485, shift simulation passes on the final netlist | grade, our final checks |
+| DRC and LVS | clean | drc 3 of 3, lvs 27 of 27 | grade, `signoff` drc and lvs |
+| routing | signals on Metal1 to Metal5 | router clean, antenna 0; our routing check passes; `top_layer` counts the bond pads | grade |
+
+Releases 1.0 to 1.2 are still built by the same `make signoff`, as ECO 3's start: release 1.0 from its frozen RTL and scripts, release 1.1 as ECO 1 on it, and release 1.2 as ECO 2 on release 1.1's database.
+Their figures are those of run 18 (commit 9faf615), whose final DEFs were byte for byte run 16's: release 1.2 as the 103 MHz table above but for 21,444 logic cells, 28,953 placed cells, power 50.47 mW and IR drop 0.216% (2.59 mV), and the parameter table exposed to an rst_n during a write; release 1.1 as release 1.2 but for 21,334 logic cells, power 55.30 mW and grant outputs that return to zero after each grant; release 1.0 as release 1.1 but for 28,830 placed cells, 21,252 logic cells, power 55.21 mW and IR drop 0.215%, and eleven bench runs.
+`make eco-views` and `make layout-views` write their hand-off views.
+
+Per macro, on the final netlist and layout of ECO 3 (`flow/scripts/macro_table.py`):
 
 | instance | master | MBIST through SPI | worst DOUT to capture flop |
 |---|---|---|---|
@@ -65,31 +94,6 @@ Per macro, on the final netlist and layout of release 1.2 (`flow/scripts/macro_t
 | `u_core.u_rate_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.2 um |
 | `u_core.u_slot_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.4 um |
 | `u_core.u_spacing_ram.u_macro` | RM_IHPSG13_2P_1024x32_c2_bm_bist | PASS (4 of 4 runs) | 15.7 um |
-
-The 110 MHz grade, from its whole sign-off run in the release run of commit 9faf615 (run 18, verdict lines in `runs/18_reports/signoff_g110.txt`):
-
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 110 MHz (9.090 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.139 ns (func, slow), +0.213 (mbist), +0.470 (shift at 40 ns) | grade, `signoff` slack |
-| hold | met at fast, 50 ps uncertainty | +0.051 ns at worst (every mode, fast) | grade, `signoff` slack |
-| electrical | Liberty's slew, capacitance and fanout 8, clock nets too | met; clock slew 149.08 ps against 150 | grade, `signoff` electrical and clocks |
-| function | release 1.2's, with a decision every 4 clk cycles (27.5 M/s) | the locked bench fails `workload`, `rate_extremes`, `credit_stall` and `activation`, each by exactly the unit-rate factor 880/824 of its own timing; the other eight runs pass; the workload grants 22.55 M cells/s against 22.61 M of ACR | grade, `signoff` bench and gatesim; `make g110-bench-factor` |
-| throughput | at most 4,000 cycles per 1,000 decisions | **not judged**: the workload run prints 4,000, but the goal takes its figure from a passing bench | grade, workload log |
-| size | about 31,000 placed cells | 21,345 logic cells after synthesis, 29,033 placed without fill | grade, `signoff` size; final summary |
-| core | release 1.2's floorplan; above 55% needs a reason | 52.7% | grade, `make g110-final-checks` |
-| die | at most 7,122,000 um² | 7,081,560 um² (release 1.2's) | grade, `signoff` goals |
-| power | measured over the workload window | **not measured by `signoff`** (the workload run fails); our own measurement 36.94 mW at the typical corner (release 1.2 by the same method 35.35 mW, sign-off 50.47 mW, the gap being the two undriven analog monitor pads) | grade, `make g110-power` |
-| static IR drop | 3% per rail | **not measured by `signoff`**; our own measurement 0.38% (4.58 mV) on VSS and 0.28% on VDD | grade, `make g110-power` |
-| MBIST | March C- on six macros at 110 MHz | PASS on all six in every gatesim run on the final netlist | grade, `make g110-final-checks` |
-| capture distance, scan | 75 um; eight chains within 5% | worst 18.8 um; eight chains of 484 and 485, shift simulation passes on the final netlist | grade, `make g110-final-checks` |
-| DRC and LVS | clean | drc 3 of 3, lvs 27 of 27 | grade, `signoff` drc and lvs |
-| routing | signals on Metal1 to Metal5 | router clean, antenna 0; our routing check passes; `top_layer` counts the bond pads | grade |
-
-Releases 1.0 and 1.1 are still built by the same `make signoff`: release 1.0 from its frozen RTL and scripts, release 1.1 as ECO 1 on it (`make eco-gds`), and release 1.2 as ECO 2 on release 1.1's database.
-In the release run of 9faf615 (run 18), release 1.0's whole sign-off ends SIGNOFF OPEN with 29 checks passing (lock, and record 18 of 18, included) and release 1.1's with 29 passing (record 18 of 18), each with only the `top_layer` row open, and the final DEFs of all three releases are byte for byte those of run 16, so they still give their recorded figures and layouts.
-Release 1.1's figures are those of the table above but for: 21,334 logic cells after synthesis; power 55.30 mW; the grant outputs return to zero after each grant.
-Release 1.0's are those of release 1.1 but for: 28,830 placed cells; 21,252 logic cells after synthesis; power 55.21 mW and IR drop 0.215% (2.58 mV); eleven bench runs.
-`make eco-views` and `make layout-views` write their hand-off views.
 
 ## Closed and open
 
@@ -105,34 +109,40 @@ Closed:
 - Our own checks of what `signoff` does not measure pass on the final layout of release 1.0: floorplan, macro positions and keep-out, utilization, routing layers and keep-out routing, capture distance, TopMetal2 supply spacing, chain lengths, the scan shift simulation on the final netlist, the four-state reset check and the MBIST result per macro.
 - ECO 1 (release 1.1): the wheel lag interrupt, patched into release 1.0's routed database by `Makefile.eco`, proved equal to the patched RTL by `signoff` (equiv and rtl), with no cell of release 1.0 moved (run 13).
 - ECO 2 (release 1.2): the grant outputs held between grants, a metal-only edit of release 1.1's routed database by `Makefile.eco2`, proved equal to the patched RTL by `signoff` (equiv and rtl), with `frozen` base layers passing and our GDS XOR finding no difference below Metal1 (run 15).
-- Hand-off views (`make views` for release 1.2, `make eco-views` for release 1.1, `make layout-views` for release 1.0) and integration notes (`doc/integration.rst`).
+- ECO 3 (release 1.4): the parameter table kept through an rst_n during a write, patched into release 1.2's routed database by `Makefile.eco3` (run 19). The table macro's port changes only at clk edges on the RTL and on the final netlist (`tests/param_reset`, which fails on release 1.2), and no register behind it can be cleared by rst_n between edges (`flow/scripts/check_table_port.py`, 138 of 151 on release 1.2).
+- Hand-off views (`make views` for the current release, ECO 3, `make eco-views` for release 1.1, `make layout-views` for release 1.0) and integration notes (`doc/integration.rst`).
 - `make long-bench` passes in the release run: the 12 ms credit stall and the six MBIST fault runs, each failing on its broken copy.
-- The 110 MHz grade's layout (runs 17 and 18): laid out afresh from release 1.2's RTL on release 1.2's floorplan in `build/g110/`, with the spacing table built for its 36.36 ns tick and four flow changes found at placement, global route and sign-off (setup margin after placement, setup repair after the antenna diodes, an ECO electrical repair that may stop on RSZ-0074, and a last ECO round that upsizes each driver over its slew or capacitance limit). Its whole sign-off run in the release run meets setup and hold at 9.090 ns in every mode and corner and passes drc, lvs, equiv, electrical, crossings, clocks, macros, grid and antenna; `make g110-final-checks` passes (floorplan, routing, capture distance, chains and scan shift, four-state, MBIST per macro at 110 MHz, and the bench factor check).
-- The grade's power and static IR drop, which `signoff` cannot measure on it, by our own measurement (`make g110-power`, part of `make signoff`, its judging step shown to fail on `tests/cases/power_ir_bad`): 36.94 mW over the workload window and 0.38% worst drop. The same measurement of release 1.2 comes within 1.4% of sign-off's power once the two undriven analog monitor pads are left out (run 18).
-- Release 1.3 from a clean clone (run 18): `make signoff` with all four configurations, `make views` and `make g110-views`, end to end; the final DEFs of releases 1.0, 1.1 and 1.2 are byte for byte run 16's, and their record checks pass.
-- CI measured once on an otherwise idle machine: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, in 2,662 s on b6675f4, in 3,450 s on 4bd1e21 and in 2,991 s on 9faf615, each beside sign-off or release runs.
+- The 110 MHz grade's layout (runs 17 to 19): laid out afresh from the current RTL on release 1.2's floorplan in `build/g110/`, with the spacing table built for its 36.36 ns tick and four flow changes found at placement, global route and sign-off (setup margin after placement, setup repair after the antenna diodes, an ECO electrical repair that may stop on RSZ-0074, and a last ECO round that upsizes each driver over its slew or capacitance limit). Its whole sign-off run of run 19 meets setup and hold at 9.090 ns in every mode and corner and passes drc, lvs, equiv, electrical, crossings, clocks, macros, grid and antenna; our final checks pass on it (floorplan, routing, capture distance, chains and scan shift, four-state, MBIST per macro at 110 MHz, the bench factor check, the table-port check and the reset testbench on the final netlist).
+- The grade's power and static IR drop, which `signoff` cannot measure on it, by our own measurement (`make g110-power`, part of `make signoff`, its judging step shown to fail on `tests/cases/power_ir_bad`): 36.59 mW over the workload window and 0.275% worst drop on the layout of run 19. The same measurement of release 1.2 comes within 1.4% of sign-off's power once the two undriven analog monitor pads are left out (run 18).
+- Release 1.3 from a clean clone (run 18, commit 9faf615): `make signoff` with the four configurations of then (releases 1.0, 1.1 and 1.2 and the grade), `make views` and `make g110-views`, end to end; the final DEFs of releases 1.0, 1.1 and 1.2 are byte for byte run 16's, and their record checks pass.
+  Releases 1.0 to 1.2 are still built by `make signoff`, as ECO 3's start, but no longer signed off there; their sign-off targets (`signoff run signoff/katydidon.toml`, `make eco-signoff`, `make eco2-signoff`) and ECO 2's own checks (`make eco2-final-checks`, `eco2-base-layers`, `eco2-routes`, `eco2-grant-power`, `eco2-ci`) stay in the tree, outside `make signoff` and CI, and last ran in run 18 at commit 9faf615.
+- CI measured once on an otherwise idle machine: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, in 2,662 s on b6675f4, in 3,450 s on 4bd1e21, in 2,991 s on 9faf615 and in 3,544 s on b196956 (ECO 3's CI steps), each beside sign-off or release runs.
 
 Open:
 
-- `routing:top_layer`, a 'tool:' row in `signoff/pending` for each configuration (`katydidon`, `katydidon_eco1`, `katydidon_eco2` and `katydidon_110`): `signoff` 1.6d counts the 65 port nets that end on the bond pads' TopMetal2 as signals above Metal5, tried again on each layout of this release run.
+- A release run of release 1.4 from a clean clone; the figures of release 1.4 come from the development build (run 19).
+- `routing:top_layer`, a 'tool:' row in `signoff/pending` for each configuration (`katydidon`, `katydidon_eco1`, `katydidon_eco2`, `katydidon_eco3` and `katydidon_110`): `signoff` 1.6d counts the 65 port nets that end on the bond pads' TopMetal2 as signals above Metal5, tried again on ECO 3's and the grade's layouts of run 19.
   Every port of a padded die ends on its bond pad, so the design cannot change this.
   Our routing check (`flow/scripts/check_routing.py`, in `make final-checks`, shown to fail on `tests/cases/routing_bad`) stands in: it reads the routed DEF and finds no signal wire, patch or via above Metal5 and none in a routing blockage, and ports above Metal5 only on bond pads.
 
 - The 110 MHz grade is not signed off, and each miss stands in `signoff/pending` under `katydidon_110`:
-  - bench and gatesim, runs `workload`, `rate_extremes`, `credit_stall` and `activation`: the locked bench turns a spacing into time with the 103 MHz unit rate (824,000,000 units/s) and the grade's tick, so it expects every paced circuit 6.8% faster than its ACR. The grade paces at its ACR (22.55 M cells/s granted against 22.61 M of ACR in the workload window), and `grade110/bench_rate_factor.py` (in `make g110-final-checks`, shown to fail on `tests/cases/bench_factor_bad`) finds every rate error to be that factor and nothing else. The bench is locked and is not changed.
+  - bench and gatesim, runs `workload`, `rate_extremes`, `credit_stall` and `activation`: the locked bench turns a spacing into time with the 103 MHz unit rate (824,000,000 units/s) and the grade's tick, so it expects every paced circuit 6.8% faster than its ACR. The grade paces at its ACR (22.55 M cells/s granted against 22.61 M of ACR in the workload window, run 18; the same rate errors in run 19), and `grade110/bench_rate_factor.py` (in `make g110-final-checks`, shown to fail on `tests/cases/bench_factor_bad`) finds every rate error to be that factor and nothing else. The bench is locked and is not changed.
   - coverage, mutants, power, ir and the throughput goal cannot run while the workload run fails; our own power and IR drop measurement stands in for power and ir (Closed, above), and nothing stands in for coverage, mutants or the goal.
   - `routing:top_layer`, the same 'tool:' row as the releases'.
-- `make g110-views` writes the grade's hand-off views, reads each back and writes their manifest from the grade's whole run, which ends open; it refuses a run that ended FAIL. `make views` stays release 1.2's.
+- `make g110-views` writes the grade's hand-off views, reads each back and writes their manifest from the grade's whole run, which ends open; it refuses a run that ended FAIL. `make views` is ECO 3's. Both ran on the layouts of run 19.
 
 Known limits, written down:
 
 - `signoff` leaves the kit's SRAMs, pads and bond pads as black boxes in drc and lvs.
 - The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the ECOs' patched copies and the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout, in CI and in the release runs, which had the lock folder beside their clones.
-- CI builds one sign-off bench, the current release's: `signoff run --only design,bench,coverage,mutants` of ECO 2 in its patched copy. Release 1.0's and ECO 1's sign-off benches are no longer in it, and release 1.0's bench runs there from three random starts instead.
+- CI builds one sign-off bench, the current release's: `signoff run --only design,bench,coverage,mutants` of ECO 3 in its patched copy. ECO 3's RTL keeps release 1.2's bench, coverage (3 of 3 items) and mutant bars (27 of 30, 19 of 20, the same four survivors). Release 1.0's and ECO 1's sign-off benches are no longer in it, and release 1.0's bench runs there from three random starts instead.
   On an otherwise idle machine (nothing else running, load average 0 before it), `.ci/run` on a clean clone of c79fd07 passed in 2,858 s (48 minutes). ECO 2's sign-off step took 2,625 s of it: the bench and coverage builds and runs 1,665 s, then the mutants 956 s, whose build compiles one large C++ file on one core. The rest took 233 s (three random starts of the bench 96 s, the flow through placement with its checks 104 s, the early check 19 s).
   That measurement predates the grade's CI steps (its synthesis, early check and the bad cases of its bench and power checks), which add about a minute. CI stays well above the 20 minutes aimed at.
   Beside the two release attempts of run 18 it passed in 3,450 s on a clean clone of 4bd1e21 and in 2,991 s on a clean clone of 9faf615.
 - Our power measurement of the grade takes toggle counts, not waveforms, so every net but the macro controls is taken at half the window high, and the two analog monitor pads, which no run drives, get the timer's default activity. On release 1.2 it reads the registers 0.46 mW under sign-off and the analog pads 14.7 mW under; every other pad and group agrees within 0.01 mW. Its drop is 12% above sign-off's on release 1.2 (0.24% against 0.216%).
+- The parameter table's reset testbench drives no traffic, so the core's table reads in frame phases 0 to 2 are idle while rst_n falls; the table-port check covers those paths in the netlist. It does not cover MBIST running when rst_n falls, a soft reset during a write or clk stopped while rst_n is low, and it runs at the 103 MHz period on the grade's netlist too (zero-delay, so the period changes only the spacing of events).
+- After rst_n falls, the table's port registers run on for one or two clk cycles before the edge reset clears them, so a write due in that time is carried out whole; the specification allows either outcome.
+- ECO 3 leaves the eight buffers of clk_rst_n's tree that fed only registers now on the edge reset in place, unloaded: removing them made the incremental global route crash (signal 11 in the router's pin access). ECO 1's scan join hangs all new registers on one scan-enable copy with room for one; ECO 3's fanout round mends the net that it overloads, and the join itself is unchanged so that ECO 1 builds as before.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
   A net that an ECO round creates has no extracted wire in that round, so each round's electrical repair is checked by the next round's extraction.
 - Four mutants survive (27 of 30 and 19 of 20): a BIST stage flop with its clock stuck, a one-cycle MEN hold at the rise of BIST_EN, an inverted clear request in the scheduler, and a command flop without reset.
@@ -156,15 +166,15 @@ Known limits, written down:
 | `doc/` | design plan (specification, floorplan, clocking), interface specification, review table, scan notes, integration notes |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift` |
 | `flow/` | ORFS synthesis settings and our Tcl stages from floorplan to GDS, with the project's checks |
-| `signoff/` | sign-off configurations (release 1.0, ECO 1, ECO 2 and the 110 MHz grade), the locked limits of both grades and the open items (`signoff/pending`) |
-| `eco/` | ECO 1 and ECO 2: the RTL and bench patches, the netlist patch, the layout stages and the ECOs' own checks |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1, ECO 2, ECO 3 and the 110 MHz grade), the locked limits of both grades and the open items (`signoff/pending`) |
+| `eco/` | ECOs 1 to 3: the RTL and bench patches, the netlist patch, the layout stages (ECO 3's edits run in ECO 1's layout script, then a fanout round) and the ECOs' own checks |
 | `grade110/` | the 110 MHz grade: its patch (period, spacing table, grant port, flow changes, each with its reason) and the check of the locked bench's rate errors on it |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
-| `tests/` | test inputs that the project writes (`tests/cases/`) and the scan shift simulation |
+| `tests/` | test inputs that the project writes (`tests/cases/`), the scan shift simulation and the parameter table's reset testbench (`tests/param_reset`) |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/katydidon.toml` (release 1.0), from `signoff run signoff/katydidon_eco1.toml` in ECO 1's patched copy (release 1.1), from `signoff run signoff/katydidon_eco2.toml` in ECO 2's patched copy (release 1.2) and from `signoff run signoff/katydidon_110.toml` in the grade's patched copy (the 110 MHz grade) counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/katydidon.toml` (release 1.0), from `signoff run signoff/katydidon_eco1.toml` in ECO 1's patched copy (release 1.1), from `signoff run signoff/katydidon_eco2.toml` in ECO 2's patched copy (release 1.2), from `signoff run signoff/katydidon_eco3.toml` in ECO 3's patched copy (the 103 MHz grade of release 1.4) and from `signoff run signoff/katydidon_110.toml` in the grade's patched copy (the 110 MHz grade) counts as signed off.
 It also needs OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Running
@@ -173,19 +183,21 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 2) on its patched copy with the bad cases of the slack comparison and of the grant transition count, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist and the bad cases of its bench and power checks, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
-On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step (see Known limits).
+It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 3) on its patched copy, the parameter table's reset testbench on ECO 3's RTL and on its two bad inputs (release 1.2's RTL, and ECO 3's with every table write sent to the wrong circuit), the bad cases of the table-port check and of the slack comparison, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist and the bad cases of its bench and power checks, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
+On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step, before ECO 3 (see Known limits); on a clean clone of b196956, beside two sign-off runs, it took 59 minutes.
 
 `make final gds` continues from the placed database to release 1.0's routed database and the GDS with seal ring and fill.
 `make eco-gds` makes ECO 1 on it in `build/eco/` (the patched copy, its synthesis, the netlist patch, the layout stage, and the release's final and GDS stages on the ECO's database), and `make eco2-gds` makes ECO 2 on ECO 1's database in `build/eco2/` (the copy with both ECOs' patches, its synthesis for `equiv`, the edit and reroute, the release's final stage, and a GDS whose Activ and GatPoly fill is copied from release 1.1's).
-`make g110-gds` lays out the 110 MHz grade from synthesis to its GDS in `build/g110/` (the copy with both ECOs' patches and `grade110/grade.patch`, and the release's flow in it at seven threads), and `make g110-path-classes` writes the tables of the 50 worst setup paths by class at placement and global route.
-`make signoff` builds every configuration's GDS, the three releases' chain and the grade side by side (eight and seven threads), signs off all four with the whole `signoff` command (release 1.0 from the checkout, each ECO and the grade from its patched copy), side by side at three, three, three and five threads, with `make long-bench` (the 12 ms credit stall and the MBIST fault runs) and `make g110-power` (four threads) beside them.
-It then runs our own checks of what `signoff` does not measure on release 1.2, ECO 2 (`make eco2-final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check, the MBIST result per macro from the sign-off run's gatesim, the base-layer XOR of the GDS against release 1.1's (and its moved-cell bad case), the nets whose routing changed (and its bad case) and the slack of every endpoint against release 1.1; and the same layout checks on the grade (`make g110-final-checks`), with the check that each rate error of the locked bench on the grade is the unit-rate factor 880/824 and nothing else.
+`make eco3-gds` makes ECO 3 on ECO 2's database in `build/eco3/` (the copy with the three ECOs' patches, its synthesis for `equiv`, ECO 1's layout script with `eco/scripts/eco3_edits.tcl`, the fanout round `eco/scripts/eco_fanout.tcl`, and the release's final and GDS stages).
+`make g110-gds` lays out the 110 MHz grade from synthesis to its GDS in `build/g110/` (the copy with the ECOs' patches, ECO 3's RTL patch included, and `grade110/grade.patch`, and the release's flow in it at seven threads), and `make g110-path-classes` writes the tables of the 50 worst setup paths by class at placement and global route.
+`make signoff` builds the 103 MHz grade's chain (release 1.0, ECO 1, ECO 2, ECO 3) and the 110 MHz grade side by side (eight and seven threads), signs off ECO 3 and the grade with the whole `signoff` command from their patched copies, side by side at six threads each, with `make long-bench` (the 12 ms credit stall and the MBIST fault runs) and `make g110-power` (four threads) beside them.
+It then runs our own checks of what `signoff` does not measure on ECO 3 (`make eco3-final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check, the MBIST result per macro from the sign-off run's gatesim, the table-port check and the reset testbench on the final netlist, and the slack of every endpoint against release 1.2; and the same layout checks on the grade (`make g110-final-checks`), with the check that each rate error of the locked bench on the grade is the unit-rate factor 880/824 and nothing else.
+`make param-reset` runs the reset testbench on the tree's RTL, `make param-reset-netlist NETLIST=...` on a netlist, and `make table-port NETLIST=...` the table-port check.
 `make g110-views` writes and reads back the grade's hand-off views into `build/g110/views/`.
 `make g110-power` measures the grade's power over the workload window and its static IR drop per rail on its final layout (the locked bench's workload run on the final netlist, toggle counts over the traffic window, OpenSTA and psm at the typical corner), `make g110-power-calibrate` makes the same measurement of release 1.2 and holds it against sign-off's figures, and `make g110-power-bad` shows the judging step failing on a rail over 3% and on a missing rail.
-`make final-checks` and `make eco-final-checks` run the same checks on releases 1.0 and 1.1.
+`make final-checks`, `make eco-final-checks` and `make eco2-final-checks` run the layout checks on releases 1.0, 1.1 and 1.2 (the last with ECO 2's GDS XOR against release 1.1 and its route comparison); they and the older releases' sign-off targets last ran in run 18 (commit 9faf615).
 `make eco2-grant-power` counts the transitions on the twelve grant outputs over the workload's traffic window on releases 1.1 and 1.2 and gives their power.
-`make views` writes the hand-off views of release 1.2 into `build/eco2/views/` from ECO 2's final database and its last whole sign-off run, reads each back with a tool, and lists them in `MANIFEST.txt`; `make eco-views` and `make layout-views` do the same for releases 1.1 (`build/eco/views/`) and 1.0 (`build/views/`), and `make test-views` shows each read-back check failing on its bad case.
+`make views` writes the hand-off views of the current release into `build/eco3/views/` from ECO 3's final database and its last whole sign-off run, reads each back with a tool, and lists them in `MANIFEST.txt`; `make eco2-views`, `make eco-views` and `make layout-views` do the same for releases 1.2, 1.1 and 1.0, and `make test-views` shows each read-back check failing on its bad case.
 `make integration-layout` regenerates the pad and keep-out tables of the integration notes from the final database.
 `runs/signoff.csv` holds the main figures of the last whole run; `signoff run --record` writes it, and the `record` check holds later runs to it.
 Flat timing across a hierarchy does not apply: the chip is one flat level.
