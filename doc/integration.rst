@@ -514,7 +514,7 @@ Open items
 ----------
 
 The chip is not signed off.
-The whole sign-off runs of releases 1.0, 1.1 and 1.2 each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
+The whole sign-off runs of releases 1.0, 1.1 and 1.2, and of release 1.4's 103 MHz grade, each end open on one item, ``routing:top_layer``, which the open list marks as a limitation of the tool.
 The check counts the 65 port nets, which end on the bond pads' TopMetal2, as signal routing above Metal5.
 Every port of a padded die ends on its bond pad, so the design cannot change this, and our own routing check stands in for it.
 
