@@ -148,6 +148,20 @@ table-port:
 	python3 flow/scripts/check_table_port.py $(NETLIST) --liberty $(TABLE_PORT_LIBS) \
 	    --report $(BUILD_DIR)/flow/reports/table_port.txt
 
+# WHEEL TIME OVER ITS WHOLE RANGE
+# wheel-wrap keeps 21 circuits on the wheel while the wheel time passes 2^18 and 2^19 ticks, on this
+# tree's RTL, and fails on a lag above 256 ticks, a lag interrupt, or a grant early, late or missing.
+# Release 1.0's RTL has no lag interrupt, so it runs with WHEEL_WRAP_LAG_IRQ=0.
+WHEEL_WRAP_BUILD     ?= $(abspath $(BUILD_DIR))/wheel_wrap
+WHEEL_WRAP_CLK_NS    ?= 9.708
+WHEEL_WRAP_UNIT_RATE ?= 824000000
+WHEEL_WRAP_LAG_IRQ   ?= 1
+
+.PHONY: wheel-wrap
+wheel-wrap:
+	WHEEL_WRAP_BUILD=$(WHEEL_WRAP_BUILD) WHEEL_WRAP_BREAK=$(WHEEL_WRAP_BREAK) WHEEL_WRAP_CLK_NS=$(WHEEL_WRAP_CLK_NS) \
+	    WHEEL_WRAP_UNIT_RATE=$(WHEEL_WRAP_UNIT_RATE) WHEEL_WRAP_LAG_IRQ=$(WHEEL_WRAP_LAG_IRQ) tests/wheel_wrap/run.sh
+
 -include Makefile.flow
 -include Makefile.backend
 -include Makefile.views
