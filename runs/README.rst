@@ -196,3 +196,12 @@ Timing is at the slow corner in func mode (setup) and at the fast corner (hold),
      - 0 (signoff drc); lvs pass, both
      - 28,980 placed, 52.6%; grade 28,967, 52.7%
      - c1b63e5
+   * - 20 wheel time over its whole range
+     - RTL simulation only: ``tests/wheel_wrap`` on ECO 3's, the grade's and release 1.0's RTL and on its bad case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 87e6824

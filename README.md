@@ -110,6 +110,7 @@ Closed:
 - ECO 1 (release 1.1): the wheel lag interrupt, patched into release 1.0's routed database by `Makefile.eco`, proved equal to the patched RTL by `signoff` (equiv and rtl), with no cell of release 1.0 moved (run 13).
 - ECO 2 (release 1.2): the grant outputs held between grants, a metal-only edit of release 1.1's routed database by `Makefile.eco2`, proved equal to the patched RTL by `signoff` (equiv and rtl), with `frozen` base layers passing and our GDS XOR finding no difference below Metal1 (run 15).
 - ECO 3 (release 1.4): the parameter table kept through an rst_n during a write, patched into release 1.2's routed database by `Makefile.eco3` (run 19). The table macro's port changes only at clk edges on the RTL and on the final netlist (`tests/param_reset`, which fails on release 1.2), and no register behind it can be cleared by rst_n between edges (`flow/scripts/check_table_port.py`, 138 of 151 on release 1.2).
+- The wheel time over its whole range (run 20): `tests/wheel_wrap` keeps 21 circuits on the wheel while the wheel time, the service pointer and the arrival times pass 2^18 and 2^19 ticks, and fails on a wheel lag above 256 ticks, a lag interrupt at LAG_LIMIT 256, a grant early, late or missing, or a run that does not reach both boundaries. It passes on ECO 3's, the grade's and release 1.0's RTL, and fails on `tests/cases/wheel_wrap_bad/revolution_next_narrow.patch`, a move into the next revolution that drops pointer bit 18, which every other test passes (WHEEL_LAG_MAX 1,023, `irq` high, four circuits stopped). In CI (`make eco3-ci` and `make g110-ci`).
 - Hand-off views (`make views` for the current release, ECO 3, `make eco-views` for release 1.1, `make layout-views` for release 1.0) and integration notes (`doc/integration.rst`).
 - `make long-bench` passes in the release run: the 12 ms credit stall and the six MBIST fault runs, each failing on its broken copy.
 - The 110 MHz grade's layout (runs 17 to 19): laid out afresh from the current RTL on release 1.2's floorplan in `build/g110/`, with the spacing table built for its 36.36 ns tick and four flow changes found at placement, global route and sign-off (setup margin after placement, setup repair after the antenna diodes, an ECO electrical repair that may stop on RSZ-0074, and a last ECO round that upsizes each driver over its slew or capacitance limit). Its whole sign-off run of run 19 meets setup and hold at 9.090 ns in every mode and corner and passes drc, lvs, equiv, electrical, crossings, clocks, macros, grid and antenna; our final checks pass on it (floorplan, routing, capture distance, chains and scan shift, four-state, MBIST per macro at 110 MHz, the bench factor check, the table-port check and the reset testbench on the final netlist).
@@ -141,6 +142,7 @@ Known limits, written down:
   Beside the two release attempts of run 18 it passed in 3,450 s on a clean clone of 4bd1e21 and in 2,991 s on a clean clone of 9faf615.
 - Our power measurement of the grade takes toggle counts, not waveforms, so every net but the macro controls is taken at half the window high, and the two analog monitor pads, which no run drives, get the timer's default activity. On release 1.2 it reads the registers 0.46 mW under sign-off and the analog pads 14.7 mW under; every other pad and group agrees within 0.01 mW. Its drop is 12% above sign-off's on release 1.2 (0.24% against 0.216%).
 - The parameter table's reset testbench drives no traffic, so the core's table reads in frame phases 0 to 2 are idle while rst_n falls; the table-port check covers those paths in the netlist. It does not cover MBIST running when rst_n falls, a soft reset during a write or clk stopped while rst_n is low, and it runs at the 103 MHz period on the grade's netlist too (zero-delay, so the period changes only the spacing of events).
+- The wheel wrap testbench runs one traffic pattern of fixed rates, with no random seeds, no events after the start and no credit stall, and on RTL only, since it counts its reach by names inside the wheel scheduler. Its grant tolerances (40 ns for the grant FIFO's crossing, and a late bound that grows with the WHEEL_LAG_MAX that it reads) are argued in its README, not given by the specification, so a fault that made decisions late and raised the lag with them, but not above 256, would pass. It does not check FRM payloads, and its SAR-side port checks have not been seen to fail.
 - After rst_n falls, the table's port registers run on for one or two clk cycles before the edge reset clears them, so a write due in that time is carried out whole; the specification allows either outcome.
 - ECO 3 leaves the eight buffers of clk_rst_n's tree that fed only registers now on the edge reset in place, unloaded: removing them made the incremental global route crash (signal 11 in the router's pin access). ECO 1's scan join hangs all new registers on one scan-enable copy with room for one; ECO 3's fanout round mends the net that it overloads, and the join itself is unchanged so that ECO 1 builds as before.
 - The ECO rounds repair setup by sizing only, and clear the congestion mark on route guides so that the router does not stop (DRT-0352); OpenROAD's fanout count crashed on the routed database, so the ECO counts slew and capacitance only.
@@ -170,7 +172,7 @@ Known limits, written down:
 | `eco/` | ECOs 1 to 3: the RTL and bench patches, the netlist patch, the layout stages (ECO 3's edits run in ECO 1's layout script, then a fanout round) and the ECOs' own checks |
 | `grade110/` | the 110 MHz grade: its patch (period, spacing table, grant port, flow changes, each with its reason) and the check of the locked bench's rate errors on it |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
-| `tests/` | test inputs that the project writes (`tests/cases/`), the scan shift simulation and the parameter table's reset testbench (`tests/param_reset`) |
+| `tests/` | test inputs that the project writes (`tests/cases/`), the scan shift simulation, the parameter table's reset testbench (`tests/param_reset`) and the wheel wrap testbench (`tests/wheel_wrap`) |
 
 ## Tools
 
@@ -183,7 +185,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 3) on its patched copy, the parameter table's reset testbench on ECO 3's RTL and on its two bad inputs (release 1.2's RTL, and ECO 3's with every table write sent to the wrong circuit), the bad cases of the table-port check and of the slack comparison, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist and the bad cases of its bench and power checks, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
+It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 3) on its patched copy, the parameter table's reset testbench on ECO 3's RTL and on its two bad inputs (release 1.2's RTL, and ECO 3's with every table write sent to the wrong circuit), the bad cases of the table-port check and of the slack comparison, the wheel wrap testbench on ECO 3's RTL and on its bad case, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist, the bad cases of its bench and power checks and the wheel wrap testbench on its RTL, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
 On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step, before ECO 3 (see Known limits); on a clean clone of b196956, beside two sign-off runs, it took 59 minutes.
 
 `make final gds` continues from the placed database to release 1.0's routed database and the GDS with seal ring and fill.
@@ -192,6 +194,7 @@ On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's si
 `make g110-gds` lays out the 110 MHz grade from synthesis to its GDS in `build/g110/` (the copy with the ECOs' patches, ECO 3's RTL patch included, and `grade110/grade.patch`, and the release's flow in it at seven threads), and `make g110-path-classes` writes the tables of the 50 worst setup paths by class at placement and global route.
 `make signoff` builds the 103 MHz grade's chain (release 1.0, ECO 1, ECO 2, ECO 3) and the 110 MHz grade side by side (eight and seven threads), signs off ECO 3 and the grade with the whole `signoff` command from their patched copies, side by side at six threads each, with `make long-bench` (the 12 ms credit stall and the MBIST fault runs) and `make g110-power` (four threads) beside them.
 It then runs our own checks of what `signoff` does not measure on ECO 3 (`make eco3-final-checks`): capture distance, keep-out, macro positions, routing layers and keep-out routing, TopMetal2 spacing, utilization, chain lengths, the scan shift simulation on the final netlist, the four-state check, the MBIST result per macro from the sign-off run's gatesim, the table-port check and the reset testbench on the final netlist, and the slack of every endpoint against release 1.2; and the same layout checks on the grade (`make g110-final-checks`), with the check that each rate error of the locked bench on the grade is the unit-rate factor 880/824 and nothing else.
+`make wheel-wrap` runs the wheel wrap testbench on the tree's RTL (release 1.0's RTL needs `WHEEL_WRAP_LAG_IRQ=0`, since its lag interrupt came with release 1.1), and `make g110-wheel-wrap` on the grade's.
 `make param-reset` runs the reset testbench on the tree's RTL, `make param-reset-netlist NETLIST=...` on a netlist, and `make table-port NETLIST=...` the table-port check.
 `make g110-views` writes and reads back the grade's hand-off views into `build/g110/views/`.
 `make g110-power` measures the grade's power over the workload window and its static IR drop per rail on its final layout (the locked bench's workload run on the final netlist, toggle counts over the traffic window, OpenSTA and psm at the typical corner), `make g110-power-calibrate` makes the same measurement of release 1.2 and holds it against sign-off's figures, and `make g110-power-bad` shows the judging step failing on a rail over 3% and on a missing rail.
