@@ -117,7 +117,7 @@ Closed:
 - The grade's power and static IR drop, which `signoff` cannot measure on it, by our own measurement (`make g110-power`, part of `make signoff`, its judging step shown to fail on `tests/cases/power_ir_bad`): 36.59 mW over the workload window and 0.275% worst drop on the layout of run 19. The same measurement of release 1.2 comes within 1.4% of sign-off's power once the two undriven analog monitor pads are left out (run 18).
 - Release 1.3 from a clean clone (run 18, commit 9faf615): `make signoff` with the four configurations of then (releases 1.0, 1.1 and 1.2 and the grade), `make views` and `make g110-views`, end to end; the final DEFs of releases 1.0, 1.1 and 1.2 are byte for byte run 16's, and their record checks pass.
   Releases 1.0 to 1.2 are still built by `make signoff`, as ECO 3's start, but no longer signed off there; their sign-off targets (`signoff run signoff/katydidon.toml`, `make eco-signoff`, `make eco2-signoff`) and ECO 2's own checks (`make eco2-final-checks`, `eco2-base-layers`, `eco2-routes`, `eco2-grant-power`, `eco2-ci`) stay in the tree, outside `make signoff` and CI, and last ran in run 18 at commit 9faf615.
-- CI measured once on an otherwise idle machine: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, in 2,662 s on b6675f4, in 3,450 s on 4bd1e21, in 2,991 s on 9faf615 and in 3,544 s on b196956 (ECO 3's CI steps), each beside sign-off or release runs.
+- CI measured once on an otherwise idle machine: 2,858 s on a clean clone of c79fd07 (see Known limits); it also passed in 2,587 s on a clean clone of 53e69c4, which adds the grade's CI steps, in 2,662 s on b6675f4, in 3,450 s on 4bd1e21, in 2,991 s on 9faf615 and in 3,544 s on b196956 (ECO 3's CI steps), each beside sign-off or release runs, and in 5,017 s on c771a8c (the wheel wrap testbench added) with nothing else running.
 
 Open:
 
@@ -138,6 +138,7 @@ Known limits, written down:
 - The lock check has nothing to compare in a checkout that has no lock folder beside it, as in the ECOs' patched copies and the clones of runs 09 to 11 (N/A there); it passes in the project's own checkout, in CI and in the release runs, which had the lock folder beside their clones.
 - CI builds one sign-off bench, the current release's: `signoff run --only design,bench,coverage,mutants` of ECO 3 in its patched copy. ECO 3's RTL keeps release 1.2's bench, coverage (3 of 3 items) and mutant bars (27 of 30, 19 of 20, the same four survivors). Release 1.0's and ECO 1's sign-off benches are no longer in it, and release 1.0's bench runs there from three random starts instead.
   On an otherwise idle machine (nothing else running, load average 0 before it), `.ci/run` on a clean clone of c79fd07 passed in 2,858 s (48 minutes). ECO 2's sign-off step took 2,625 s of it: the bench and coverage builds and runs 1,665 s, then the mutants 956 s, whose build compiles one large C++ file on one core. The rest took 233 s (three random starts of the bench 96 s, the flow through placement with its checks 104 s, the early check 19 s).
+  On a clean clone of c771a8c, again with nothing else running, it passed in 5,017 s (84 minutes): ECO 3's sign-off step took 4,250 s (the bench and coverage 2,585 s, of which the bench's runs took 44 s and the rest was its build, then the mutants 1,665 s), and the three wheel wrap runs (ECO 3, its bad case, the grade) about 40 s each.
   That measurement predates the grade's CI steps (its synthesis, early check and the bad cases of its bench and power checks), which add about a minute. CI stays well above the 20 minutes aimed at.
   Beside the two release attempts of run 18 it passed in 3,450 s on a clean clone of 4bd1e21 and in 2,991 s on a clean clone of 9faf615.
 - Our power measurement of the grade takes toggle counts, not waveforms, so every net but the macro controls is taken at half the window high, and the two analog monitor pads, which no run drives, get the timer's default activity. On release 1.2 it reads the registers 0.46 mW under sign-off and the analog pads 14.7 mW under; every other pad and group agrees within 0.01 mW. Its drop is 12% above sign-off's on release 1.2 (0.24% against 0.216%).
@@ -186,7 +187,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model's unit tests, the rate pipeline unit test, the four-state reset check (and its bad case), `signoff run --only lock`, release 1.0's bench from three random starts (and on its bad case), `signoff run --only design,bench,coverage,mutants` of the current release (ECO 3) on its patched copy, the parameter table's reset testbench on ECO 3's RTL and on its two bad inputs (release 1.2's RTL, and ECO 3's with every table write sent to the wrong circuit), the bad cases of the table-port check and of the slack comparison, the wheel wrap testbench on ECO 3's RTL and on its bad case, the 110 MHz grade's synthesis in its patched copy with `signoff run --early` on the synthesized netlist, the bad cases of its bench and power checks and the wheel wrap testbench on its RTL, the flow through detailed placement with the floorplan, capture-distance, macro-legality, supply and scan checks, the routing check on its small bad layout (each check also shown to fail on its bad case), and `signoff run --early` on the placed database.
-On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step, before ECO 3 (see Known limits); on a clean clone of b196956, beside two sign-off runs, it took 59 minutes.
+On a clean clone on an idle machine it took 48 minutes, 44 of them in ECO 2's sign-off step, before ECO 3 (see Known limits); on a clean clone of b196956, beside two sign-off runs, it took 59 minutes, and on a clean clone of c771a8c, with nothing else running, 84 minutes, 71 of them in ECO 3's sign-off step.
 
 `make final gds` continues from the placed database to release 1.0's routed database and the GDS with seal ring and fill.
 `make eco-gds` makes ECO 1 on it in `build/eco/` (the patched copy, its synthesis, the netlist patch, the layout stage, and the release's final and GDS stages on the ECO's database), and `make eco2-gds` makes ECO 2 on ECO 1's database in `build/eco2/` (the copy with both ECOs' patches, its synthesis for `equiv`, the edit and reroute, the release's final stage, and a GDS whose Activ and GatPoly fill is copied from release 1.1's).
