@@ -62,6 +62,23 @@ The first lines of the bad case on ECO 3::
 
 In the passing runs every circuit was granted on both sides of both boundaries, no grant came earlier than 20 ns inside the 40 ns allowance, and the worst late excess over the rounded spacing was 3.3 ticks.
 
+Neighbouring faults
+-------------------
+
+Three more one-line faults in the wheel scheduler's upper bits were run through the testbench on ECO 3's RTL, as probes (their patches are not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result
+   * - ``mover_goal`` from ``pointer[17:9]`` instead of ``pointer[18:9]``
+     - fails: the RTL assertion ``mover_ahead_a`` stops the run at 10.190 ms, when the wheel time passes 2^18 ticks
+   * - the pointer's own revolution in ``slot_pointer`` from ``pointer[17:10]`` instead of ``pointer[18:10]``
+     - fails: ``irq`` rises at 10.190 ms, with WHEEL_LAG_MAX errors after it
+   * - WHEEL_LAG's saturation from ``lag[17:10]`` instead of ``lag[18:10]``
+     - passes: the two differ only for a lag of 2^18 ticks or more, and the lag never exceeds 256 ticks, so no output can show this fault
+
 Not run
 -------
 
